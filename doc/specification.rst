@@ -238,14 +238,18 @@ offsets up to 0xFFFF_FCA8.
 
 The page link table holds, for each page, the next page of its chain or of
 the free list in bits 7:0. Bits 15:8 are written as 0 and not used. The
-table is single-port and serves the page takes of both ports, the chain
-link writes, the rollback splices, the page returns and the descriptor chain
-walks, in that order of priority. Each link that a chain walk reads is the
-address of its next read, and that read is requested in the cycle the link
-arrives, so a walk reads one page every 3 core cycles while no other access
-waits. A port takes one page a cycle from a queue of two pages, which the
-free list refills in 3 cycles a page. A port whose next page is not yet in
-the queue pauses its payload reads until it is (section 11.1).
+table is single-port and serves the chain link writes, the rollback splices,
+the pops of the free list, the page returns and the descriptor chain walks,
+in that order of priority. Each link that a chain walk reads is the address
+of its next read, and that read is requested in the cycle the link arrives,
+so a walk reads one page every 3 core cycles while no other access waits.
+
+The ports take their pages from a ready queue of four pages, one page a
+cycle between them. The fill counter adds a page to the queue every cycle.
+A pop of the free list adds its head page at once, but the next head is the
+link of that page, read in the following 3 cycles, so the free list adds at
+most one page every 4 cycles. The queue is deep enough that a port never
+has to wait for the free list (section 11.1).
 
 
 5  Protocol rules
@@ -364,8 +368,20 @@ position follows from the expected offset.
 
 After a core reset, pages are taken from a fill counter (0 to 255) before
 the linked free list, so no sweep of the link table is needed. Returned and
-rolled-back pages go onto the free list tail. ``F`` is the fill counter's
-remaining pages plus the length of the free list.
+rolled-back pages go onto the free list tail. Up to four free pages wait in
+the ready queue of section 4.4, and the ports take them in order. ``F`` is
+the fill counter's remaining pages plus the pages in the free list and in
+the ready queue.
+
+A port that asks for a page in the same cycle as the other port waits one
+cycle. A port that finds the ready queue empty is cut off and rolled back at
+once, even if the free list still holds pages, because a wait for the free
+list does not fit the line FIFO budget (section 11.1). While the backing of
+section 5.2 holds, the queue has a page whenever a port asks, because the
+pages that back a request are free well before it, each port asks at most
+once in 10 core cycles, and the free list refills the queue at one page
+every 4 cycles. An empty queue is therefore met only when backing runs short
+after a line reset.
 
 5.8  Host rules
 ---------------
@@ -709,26 +725,40 @@ Term                                                            Core cycles
 ==============================================================  ============
 Read pause in cycles 1 to 3 of the header pipeline              3
 Worst header stall (section 3)                                  5
+Wait for a free page                                            1
 Write pointer synchronizer (two flops and the sampling phase)   3
-Total                                                           11
+Total                                                           12
 ==============================================================  ============
 
-In 11 core cycles (92.0 ns) at most 10 words arrive. The write side sees the
-read pointer up to 3 line cycles late, so it counts up to 13 words in use,
-and it keeps one word for the frame's end word, which makes 14. A depth of
-16 (a power of two for the Gray pointers) leaves 2 words of margin.
+In 12 core cycles (100.4 ns) at most 11 words arrive. The write side sees the
+read pointer up to 3 line cycles late, so it counts up to 14 words in use,
+and it keeps one word for the frame's end word, which makes 15. A depth of
+16 (a power of two for the Gray pointers) leaves 1 word of margin.
+
+The wait for a free page adds to the header terms, because the first payload
+word after the header can need a new page. The page bus carries one page a
+cycle, so when both ports ask in the same cycle one of them waits, and it is
+granted in the next cycle, since the other port cannot ask again for at
+least 10 core cycles (16 payload words within a frame, or the end word, the
+six header words and the pipeline between frames). A port that finds the
+ready queue empty is cut off instead of waiting (section 5.7). A wait for the
+free list could last 6 core cycles. The other port takes the page of the
+first pop, the next pop comes 4 cycles later and yields to that port's
+rollback splice, and its page is granted a cycle after the pop. The FIFO
+cannot take that, since a wait of 3 cycles already lets 13 words arrive in
+14 core cycles (117.2 ns), one word more than the depth allows. An RTL
+assertion checks that no port waits more than 1 cycle.
 
 The backlog of one header does not carry into the next frame. Between frames
 at least 8 line cycles pass without a FIFO write (the SOF, the CRC word and
 six primitives), and in them the core reads 9 words. A minimum frame needs
-at most 7 reads, 3 cycles of pause and 5 of stall, 15 core cycles or
-125.5 ns, against the 15 line cycles (141.2 ns) that it takes on the line.
-During payload each packer has a 64-bit register and loses at most one
-cycle to the other port at the write port, while it needs two reads to fill
-its next word, so the FIFO reads do not pause for the write port. They can
-pause while a port waits for a page from the free list (section 4.4). That
-wait is not bounded in this budget. The workload run, both ports at line
-rate with maximum frames, takes every frame without a cut-off.
+at most 7 reads, 3 cycles of pause, 5 of stall and 1 of page wait, 16 core
+cycles or 133.9 ns, against the 15 line cycles (141.2 ns) that it takes on
+the line. During payload each packer has a 64-bit register and loses at most
+one cycle to the other port at the write port, while it needs two reads to
+fill its next word, so the FIFO reads do not pause for the write port. The
+workload run, both ports at line rate with maximum frames, takes every frame
+without a cut-off.
 
 11.2  Header-to-store latency
 -----------------------------
@@ -920,6 +950,6 @@ form of these documents: a cut can stall a header for 5 cycles, not 4
 (section 11.1 now budgets 5), final descriptors of different sequences
 leave lowest entry first (the Interface now promises order only within a
 sequence), returned pages join the free list at its tail, and the
-part-filled tail flag was missing from the list of entry flops. The page
-link table's wait for a free page is not in the line FIFO budget (section
-11.1).
+part-filled tail flag was missing from the list of entry flops. The wait for
+a free page was missing from the line FIFO budget (section 11.1 now bounds
+it).

@@ -61,7 +61,7 @@ module fcrx_bufmgr
   // ==========================================================================
 
   // Pages come from the fill counter until it has handed out all 256, then
-  // from the linked free list. Up to two pages wait ready for the ports.
+  // from the linked free list. Up to four pages wait ready for the ports.
   logic [8:0]      fill_next;
   logic            fill_has;
   logic [8:0]      fill_left;
@@ -69,12 +69,14 @@ module fcrx_bufmgr
   logic [7:0]      list_tail;
   logic [8:0]      list_count;
   logic            head_pending;
-  logic [1:0][7:0] ready_page;
-  logic [1:0]      ready_count;
+  logic [3:0][7:0] ready_page;
+  logic [2:0]      ready_count;
+  logic            ready_full;
   logic [9:0]      free_total;
 
-  assign fill_has  = ~fill_next[8];
-  assign fill_left = 9'd256 - fill_next;
+  assign fill_has   = ~fill_next[8];
+  assign fill_left  = 9'd256 - fill_next;
+  assign ready_full = (ready_count == 3'd4);
 
   assign free_total = 10'(fill_left) + 10'(list_count) + 10'(ready_count);
 
@@ -86,14 +88,12 @@ module fcrx_bufmgr
   logic [1:0] can_take;
   logic       take;
   logic       grant_last;
-  logic       pages_exist;
 
-  assign can_take    = alloc_request & (~alloc_link | ~link_pending);
-  assign pages_exist = (ready_count != 2'd0) | fill_has | (list_count != 9'd0);
+  assign can_take = alloc_request & (~alloc_link | ~link_pending);
 
   always_comb begin
     alloc_grant = 2'b00;
-    if (ready_count != 2'd0) begin
+    if (ready_count != 3'd0) begin
       if (can_take == 2'b11) begin
         alloc_grant[~grant_last] = 1'b1;
       end else begin
@@ -102,9 +102,14 @@ module fcrx_bufmgr
     end
   end
 
+  // A port waits only while the other port takes the page bus. With no
+  // ready page it is cut off at once, because a wait for the free list would
+  // not fit the line FIFO budget.
   assign take       = |alloc_grant;
   assign alloc_page = ready_page[0];
-  assign alloc_wait = alloc_request & ~alloc_grant & {2{pages_exist}};
+  assign alloc_wait = alloc_request
+                    & ~alloc_grant
+                    & ((alloc_link & link_pending) | {2{take}});
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -217,7 +222,7 @@ module fcrx_bufmgr
   assign pop_ready = ~fill_has
                    & (list_count != 9'd0)
                    & ~head_pending
-                   & (ready_count != 2'd2);
+                   & ~ready_full;
 
   always_comb begin
     op      = OP_NONE;
@@ -335,7 +340,7 @@ module fcrx_bufmgr
       head_pending <= 1'b0;
       ready_count  <= '0;
     end else begin
-      logic [1:0] count;
+      logic [2:0] count;
       logic       push;
 
       // list
@@ -358,8 +363,8 @@ module fcrx_bufmgr
       end
 
       // ready queue
-      push  = (ready_count != 2'd2) & (fill_has | (op == OP_POP));
-      count = ready_count - 2'(take) + 2'(push);
+      push  = ~ready_full & (fill_has | (op == OP_POP));
+      count = ready_count - 3'(take) + 3'(push);
       ready_count <= count;
       if (fill_has & push) begin
         fill_next <= fill_next + 9'd1;
@@ -368,8 +373,8 @@ module fcrx_bufmgr
   end
 
   always_ff @(posedge core_clk) begin
-    logic [1:0][7:0] queue;
-    logic [1:0]      count;
+    logic [3:0][7:0] queue;
+    logic [2:0]      count;
     logic [7:0]      push_page;
 
     // list pointers
@@ -398,11 +403,11 @@ module fcrx_bufmgr
     count     = ready_count;
     push_page = fill_has ? fill_next[7:0] : list_head;
     if (take) begin
-      queue[0] = queue[1];
-      count    = count - 2'd1;
+      queue[2:0] = queue[3:1];
+      count      = count - 3'd1;
     end
-    if ((ready_count != 2'd2) & (fill_has | (op == OP_POP))) begin
-      queue[count[0]] = push_page;
+    if (~ready_full & (fill_has | (op == OP_POP))) begin
+      queue[count[1:0]] = push_page;
     end
     ready_page <= queue;
   end
@@ -483,5 +488,15 @@ module fcrx_bufmgr
 
   assign st_withheld_a = withheld[0];
   assign st_withheld_b = withheld[1];
+
+  // ==========================================================================
+  //  Page wait
+  // ==========================================================================
+
+  // A port that waits for a page is granted or cut off in the next cycle
+  for (genvar p = 0; p < 2; p++) begin : g_wait
+    assert property (@(posedge core_clk) disable iff (!core_ready)
+      alloc_wait[p] |=> !alloc_wait[p]);
+  end
 
 endmodule
