@@ -113,24 +113,31 @@ foreach {clock chains} {core_clk {0 1 2 3 4} line_clk {5 6} apb_clk {7}} {
 #  Crossings
 # ------------------------------------------------------------------------------
 
+# Every crossing is bounded by the shorter of its two periods, core_clk's
+# 8.368 ns. A Gray-coded bus must settle within one period of its launching
+# clock, or a sample can see two of its changes, and the core_clk launches
+# (read pointers, released-credit counts) are the tightest case.
+set crossing_bound 8.368
+
 # Line to core (FIFO words behind Gray pointers, pointers and line_ready into
-# synchronizers): bounded by one core period instead of a cycle relation
-set_max_delay 8.368 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
+# synchronizers)
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
 # Line to core: asynchronous, no hold check
 set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]
 
-# Core to line (read pointers, credit count, core_ready into synchronizers):
-# bounded by one line period
-set_max_delay 9.411 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
+# Core to line (Gray read pointers, Gray released-credit counts, core_ready
+# into synchronizers): bounded by the core period, not the longer line period
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
 # Core to line: asynchronous, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
 
-# APB to core (configuration behind toggle handshakes): bounded by one core period
-set_max_delay 8.368 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# APB to core (configuration behind toggle handshakes)
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # APB to core: asynchronous, no hold check
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# Core to APB (read data behind the acknowledge handshake): bounded by one APB period
-set_max_delay 20.000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Core to APB (toggle acknowledges and read data behind them): bounded by the
+# core period, not the longer APB period
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Core to APB: asynchronous, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
