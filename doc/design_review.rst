@@ -14,10 +14,13 @@ the plan alone. Each finding was shown with a failing case worked through
 the plan, and the plan was changed as the table states. A second review of
 the amended plan gave six more cases, SR1 to SR6. Each held for the plan,
 and the plan was changed as the second table states. Where a later case
-replaced the fix of an earlier finding, the earlier row says so.
+replaced the fix of an earlier finding, the earlier row says so. The
+routed design was later read against the requirements, and its findings,
+CR1 to CR7, are in section 4.
 
 Severity is high where data, credits or pages are lost or the block stops,
-and medium where a budget or rule fails without that.
+medium where a budget or rule fails without that, and low where only a
+record is wrong.
 
 
 2  Findings
@@ -276,3 +279,105 @@ each. No test or run has been made yet.
      - The host holds 58 pages, and both ports send three maximum first
        frames at offset 32. No frame is cut off.
      - pass: table run
+
+
+4  Findings on the routed design
+================================
+
+The routed and signed-off design of run 005 was read against the
+requirements, and the findings below were made. Each was fixed at its cause
+or is listed with its reason. Results are those of run 006 (the working
+layout of the closure changes) unless the row names the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - CR1
+     - Four single-width Metal5 jogs (2.9 um) in two gated-clock trunk nets
+       lay beside the TopMetal1 strap at x 767.5 um. Every rail had a via
+       stack up to TopMetal1, which left a Metal5 pad every 3.78 um along
+       each strap, and a trunk that turned between two pads could not keep
+       its double width and spacing.
+     - medium
+     - The rails climb only to Metal4 straps under the TopMetal1 straps,
+       which join the Metal5 straps where they cross (Specification,
+       section 10). The clock pins are on the trunk layers, and each clock's
+       root buffer stands straight in from its pin, since the router kept a
+       wire that overlapped a pin at single width (up to 50 um along the
+       die edge in the first run with the new grid).
+     - Trunk report on the final layout.
+     - pass: run 006, 8,634 segments, none off Metal4 and Metal5 or under
+       double width
+   * - CR2
+     - The double spacing of the trunks was measured by nothing. The trunk
+       report checked layer and width only, and the sign-off command holds
+       nets with a non-default rule to the LEF's spacing.
+     - medium
+     - The trunk report measures, for every segment, the distance to the
+       nearest shape of another net on the same layer (wires, vias, supply
+       straps and stacks, pins and obstructions) against twice the layer's
+       minimum spacing. Pin access pieces are measured and listed apart.
+     - Trunk report on the final layout, and a bad layout in tests/cases
+       with a trunk 0.30 um from another net, which it refuses.
+     - pass: run 006, smallest spacing 0.430 um on Metal4 and 0.420 um on
+       Metal5
+   * - CR3
+     - The wait for a free page was not bounded in the line FIFO budget.
+       Both ports ask for a page on the first payload word after a header
+       that stalled 5 cycles, with the ready queue empty. The losing port
+       waits for the next pop of the free list, 4 cycles later and behind
+       the other port's rollback splice, 6 core cycles in all, while the
+       2 words of margin cover at most 2.
+     - high
+     - The ready queue holds four pages. A port waits only while the other
+       port takes the page bus, 1 cycle, and a port that finds the queue
+       empty is cut off instead of waiting for the free list. The budget
+       counts the 1 cycle (specification, section 11.1).
+     - RTL assertion that no wait lasts more than 1 cycle, the testbench's
+       line FIFO level assertion, and the segment run's page-wait case.
+     - pass: RTL assertion in all 11 runs, and the sign-off bench on
+       48284af with this change gives a longest page wait of 1 cycle; the
+       page-wait case is open
+   * - CR4
+     - The Gray-coded read pointers and released-credit counts launch on
+       core_clk (8.368 ns) but were bounded by 9.411 ns, the line period. A
+       bus that settles later than one period of its launching clock can
+       be sampled with two of its changes.
+     - medium
+     - Every crossing is bounded by the shorter of its two periods,
+       8.368 ns, in both directions between each pair of clocks.
+     - Sign-off slack of the crossing paths (the path delay group).
+     - pass: run 006, path delay slack +4.751 ns at the final step
+   * - CR5
+     - The pending list held the locked cell figure (62,000) as a miss. It
+       is the size check's ceiling, set at twice the estimate because
+       synthesis settings alone move the count by half.
+     - low
+     - The row was removed. The README's size row holds the project's own
+       count against the estimate of about 31,000.
+     - Size check of the sign-off command, and the cell count of the
+       synthesis stage.
+     - pass: see the release run
+   * - CR6
+     - Two mutants survived: the first stage of the core reset synchronizer
+       without reset, and the free-entry count of the exchange table without
+       reset.
+     - medium
+     - Tests with a core reset in mid-traffic and an access in the first
+       cycle after it ends.
+     - Mutant check of the sign-off command.
+     - see the release run
+   * - CR7
+     - The kit's extra DRC rules had never run on the block.
+     - medium
+     - The DRC was run once with the extra rules (run 008). Metal fill and
+       the density rules belong to the chip (Integration notes, section 1).
+     - DRC with the extra rules on the final GDS.
+     - see run 008

@@ -693,15 +693,25 @@ at the centre of the west edge. The host ports are on the east edge, the APB
 and scan ports on the south edge, and ``core_clk`` and ``core_rst_n`` on the
 north edge next to the NE corner, where the clock generator is.
 
+Data and reset pins are on Metal3 on the west and east edges and on Metal2
+on the south and north edges. The clock pins are on the trunk layers at
+double width, ``line_clk`` on Metal5 and ``core_clk`` and ``apb_clk`` on
+Metal4, so that each clock trunk keeps its rule from the port on.
+
 
 10  Power grid
 ==============
 
-The block grid is Metal1 rails along the cell rows, Metal5 horizontal straps
-and TopMetal1 vertical straps. The TopMetal1 straps are the block's supply
-pins. TopMetal2 is left to the chip grid. The Metal5 straps also cross each
-SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to
-them. Signals route on Metal1 to Metal5.
+The block grid is Metal1 rails along the cell rows, Metal4 vertical straps
+under the TopMetal1 straps, Metal5 horizontal straps and TopMetal1 vertical
+straps. The TopMetal1 straps are the block's supply pins. TopMetal2 is left
+to the chip grid. The rails climb only to the Metal4 straps, which join the
+Metal5 straps where they cross, and the Metal5 straps join TopMetal1. Via
+stacks from every rail up to TopMetal1 would leave a Metal5 pad every 3.78 um
+along each TopMetal1 strap, and clock trunks that turn between such pads
+cannot keep their double width and spacing. The Metal5 straps also cross
+each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+connect to them. Signals route on Metal1 to Metal5.
 
 Static IR drop is held to 2% per rail, measured from the feed points where
 the chip's TopMetal2 straps cross the block's TopMetal1 straps. The pitch of

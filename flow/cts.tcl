@@ -129,7 +129,57 @@ proc trunk_net {name driver loads} {
   return $net
 }
 
-set root          [trunk_buffer clock_root          [list $east_x [expr {$core_ury - 15}]]]
+# Each clock's root buffer stands straight in from its pin, 16 um inside the
+# core, so that the port's wire leaves the pin on the pin's own layer. The
+# router keeps a wire at the pin's width wherever it overlaps the pin, and a
+# root off to one side gave 5 to 50 um of single-width wire along the edge.
+proc port_root {name port} {
+  global block db dbu
+  set master   [$db findMaster sg13g2_buf_16]
+  set input    [[lindex [[$master findMTerm A] getMPins] 0] getBBox]
+  set input_dx [expr {([$input xMin] + [$input xMax]) / 2.0 / $dbu}]
+  set input_dy [expr {([$input yMin] + [$input yMax]) / 2.0 / $dbu}]
+  set pin  [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set die  [$block getDieArea]
+  set distances [dict create \
+    west  [expr {$x - [$die xMin] / double($dbu)}] \
+    east  [expr {[$die xMax] / double($dbu) - $x}] \
+    south [expr {$y - [$die yMin] / double($dbu)}] \
+    north [expr {[$die yMax] / double($dbu) - $y}]]
+  switch [lindex [lsort -real -stride 2 -index 1 $distances] 0] {
+    west  { set x [expr {[$core xMin] / double($dbu) + 16}] }
+    east  { set x [expr {[$core xMax] / double($dbu) - 16}] }
+    south { set y [expr {[$core yMin] / double($dbu) + 16}] }
+    north { set y [expr {[$core yMax] / double($dbu) - 16}] }
+  }
+  # On the site grid of the row below that point, and firm, so that
+  # legalizing moves the cells around it rather than the root from its pin
+  set left   [expr {round(($x - $input_dx) * $dbu)}]
+  set bottom [expr {round(($y - $input_dy) * $dbu)}]
+  set place {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$bottom >= [$box yMin] && $bottom < [$box yMax]
+        && $left >= [$box xMin] && $left + [$master getWidth] <= [$box xMax]} {
+      set site_width [[$row getSite] getWidth]
+      set snapped [expr {[$box xMin] + $site_width * round(($left - [$box xMin]) / double($site_width))}]
+      set place [list $snapped [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$place eq ""} {
+    error "no row under the root of $port"
+  }
+  set inst [trunk_buffer $name {0 0}]
+  $inst setOrient [lindex $place 2]
+  $inst setLocation [lindex $place 0] [lindex $place 1]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+set root          [port_root clock_root core_clk]
 set east          [trunk_buffer clock_east          [list $east_x $middle_y]]
 set hub           [trunk_buffer clock_hub           [list $hub_x $middle_y]]
 set north_channel [trunk_buffer clock_north_channel [list $hub_x $north_channel_y]]
@@ -218,8 +268,25 @@ set tree_options {
   -apply_ndr none
   -no_gate_clones
 }
+# The line and APB clocks get their root buffers at their pins too, and
+# their trees are built below them
+set port_roots {}
+foreach port {line_clk apb_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set root_buffer [port_root ${port}_root $port]
+  set tree_net [odb::dbNet_create $block ${port}_tree]
+  $tree_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$root_buffer findITerm A] connect $net
+  [$root_buffer findITerm X] connect $tree_net
+  lappend port_roots $root_buffer
+}
+
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
-clock_tree_synthesis -clk_nets [concat $tap_nets line_clk apb_clk] {*}$tree_options
+clock_tree_synthesis -clk_nets [concat $tap_nets line_clk_tree apb_clk_tree] {*}$tree_options
 
 # ------------------------------------------------------------------------------
 #  Tap balance
@@ -427,7 +494,7 @@ puts "clock: [llength $delay_stages] delay stages ahead of the taps"
 
 # The designed trunk keeps its cells through every later repair
 foreach inst [concat $root $east $hub $north_channel $south_channel \
-    [dict values $flop_taps] [dict values $macro_taps] $delay_stages] {
+    [dict values $flop_taps] [dict values $macro_taps] $delay_stages $port_roots] {
   $inst setDoNotTouch 1
 }
 

@@ -251,16 +251,29 @@ set_io_pin_constraint -pin_names {host_*} -region right:[edge_range \
 
 # South: APB west of the page links, scan east of them, under the core logic
 set_io_pin_constraint -pin_names {apb_*} -region bottom:[edge_range \
-  [expr {$core_llx + $core_logic_west * $scale_x}] $links_west_edge]
+  [expr {$core_llx + $core_logic_west * $scale_x}] [expr {$links_west_edge - 5}]]
 set_io_pin_constraint -pin_names {scan_*} -region bottom:[edge_range \
   $links_east_edge [expr {$core_llx + $core_logic_east * $scale_x}]]
 
-# North, over the east channel next to the corner where the clock generator is
+# North, over the east channel next to the corner where the clock generator
+# is, clear of the north strip's halo so that the clock root fits below the pin
 set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[edge_range \
-  [expr {$core_urx - $east_width}] [expr {$core_urx - 10}]]
+  [expr {$strip_east + $macro_halo + 15}] [expr {$core_urx - 10}]]
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
   -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+# Clock pins move to the trunk layers where they stand, at double width, so
+# that each trunk runs at its rule from the port. From a Metal3 pin the router
+# climbed to Metal4 at single width along the edge.
+dict for {name layer} $clock_pin_layers {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set size [expr {$layer eq "Metal5" ? {0.72 0.4} : {0.4 0.72}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
+    -force_to_die_boundary
+}
 
 # ------------------------------------------------------------------------------
 #  Scan and power

@@ -33,10 +33,16 @@ set strap_pairs [expr {round($core_width / 75.6)}]
 set strap_pitch [expr {round(100 * ($core_width - 10.0) / ($strap_pairs - 0.5)) / 100.0}]
 
 add_pdn_stripe -grid block -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid block -layer Metal4    -width 2.2  -pitch $strap_pitch -offset 3.9
 add_pdn_stripe -grid block -layer Metal5    -width 2.0  -pitch 75.6 -offset 39.69
 add_pdn_stripe -grid block -layer TopMetal1 -width 2.2  -pitch $strap_pitch -offset 3.9
 
-add_pdn_connect -grid block -layers {Metal1 TopMetal1}
+# The rails climb only to the Metal4 straps under the TopMetal1 straps, which
+# join the upper grid where the Metal5 straps cross. Stacks from every rail up
+# to TopMetal1 left a Metal5 pad each 3.78 um along each strap, and clock
+# trunks turning between them lost their double width and spacing.
+add_pdn_connect -grid block -layers {Metal1 Metal4}
+add_pdn_connect -grid block -layers {Metal4 Metal5}
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------

@@ -46,6 +46,7 @@ set core_logic_west    300.0
 set core_logic_east    850.0
 set pin_layer_hor      Metal3
 set pin_layer_ver      Metal2
+set clock_pin_layers   {line_clk Metal5 core_clk Metal4 apb_clk Metal4}
 
 # ------------------------------------------------------------------------------
 #  Layers

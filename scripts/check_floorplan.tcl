@@ -2,11 +2,13 @@
 #  check_floorplan.tcl : floorplan, pin, layer and scan rules of fcrx
 # ------------------------------------------------------------------------------
 #
-#  CHECK_DEF=placed.def CHECK_FLOORPLAN_DEF=floorplan.def \
+#  CHECK_DEF=placed.def CHECK_FLOORPLAN_DEF=floorplan.def [CHECK_LEF=fcrx.lef] \
 #    openroad -no_init -exit scripts/check_floorplan.tcl
+#  CHECK_LEF=fcrx.lef openroad -no_init -exit scripts/check_floorplan.tcl
 #
 # Reads the layout views alone (the LEFs that the flow uses, and DEF), so it
-# needs no timing views.
+# needs no timing views. With CHECK_LEF it checks the block's abstract too,
+# and without CHECK_DEF the abstract alone.
 # Prints one line per rule and exits 1 on any failure, 2 when an input
 # cannot be read.
 
@@ -43,6 +45,206 @@ set target_layers      Metal1-Metal5
 set target_chains      8
 set channel_range      {70.0 90.0}
 
+# Planned edge of each group of signal pins
+set pin_edges {
+  pcs_a_*     west
+  pcs_b_*     west
+  line_clk    west
+  line_rst_n  west
+  host_*      east
+  apb_*       south
+  scan_*      south
+  core_clk    north
+  core_rst_n  north
+}
+
+proc verdict {} {
+  global failures
+  if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+  }
+  puts "check_floorplan: all rules hold"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+#  Abstract
+# ------------------------------------------------------------------------------
+
+# Pins of the hand-off LEF on their planned edges and layers, supplies on
+# TopMetal1, obstructions over Metal1 to Metal5 that leave every pin open.
+# With a layout loaded, the LEF must have its outline and pins.
+proc check_abstract {path} {
+  global pin_edges pin_layer_hor pin_layer_ver clock_pin_layers
+  if {[catch {read_lef $path} message]} {
+    puts "ERROR check_floorplan: cannot read $path: $message"
+    exit 2
+  }
+  set db [ord::get_db]
+  set master [$db findMaster fcrx]
+  if {$master eq "NULL"} {
+    puts "ERROR check_floorplan: no macro fcrx in $path"
+    exit 2
+  }
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set block [ord::get_db_block]
+  if {$block ne "NULL"} {
+    set die [$block getDieArea]
+    rule [expr {[$die dx] == [$master getWidth] && [$die dy] == [$master getHeight]}] \
+      [format "abstract outline %.3f x %.3f um is the die's" $width $height]
+  }
+
+  set edge_layers [dict create west $pin_layer_hor east $pin_layer_hor \
+    south $pin_layer_ver north $pin_layer_ver]
+  set places [dict create]
+  set pin_shapes {}
+  set supplies [dict create]
+  set off_layer {}
+  set off_edge {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set kind [$mterm getSigType]
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pin_shapes [list $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$kind in {POWER GROUND}} {
+      foreach box $boxes {
+        dict lappend supplies "$name $kind" [lindex $box 0]
+      }
+      continue
+    }
+    if {[llength $boxes] == 0} {
+      fail "abstract pin $name has no shape"
+      continue
+    }
+    lassign [lindex $boxes 0] layer x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set distances [dict create west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict set places $name [list $side $x $y]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set planned [dict get $edge_layers $side]
+      if {[dict exists $clock_pin_layers $name]} {
+        set planned [dict get $clock_pin_layers $name]
+      }
+      if {$layer ne $planned} {
+        lappend off_layer "$name on $layer"
+      }
+      set touches [dict create west [expr {$x0 == 0}] east [expr {$x1 == [$master getWidth]}] \
+        south [expr {$y0 == 0}] north [expr {$y1 == [$master getHeight]}]]
+      if {![dict get $touches $side]} {
+        lappend off_edge $name
+      }
+    }
+  }
+  rule [expr {[llength $off_layer] == 0}] \
+    "abstract pins on $pin_layer_hor on the west and east edges and $pin_layer_ver on the south and\
+     north edges, clock pins on [join [dict values $clock_pin_layers] /]\
+     ([llength $off_layer] off[expr {[llength $off_layer] ? ": [lindex $off_layer 0]" : ""}])"
+  rule [expr {[llength $off_edge] == 0}] \
+    "abstract pins reach the die edge ([llength $off_edge] short[expr {[llength $off_edge] ? ": [lindex $off_edge 0]" : ""}])"
+
+  foreach {pattern side} $pin_edges {
+    set total 0
+    set wrong {}
+    dict for {name place} $places {
+      if {[string match $pattern $name]} {
+        incr total
+        if {[lindex $place 0] ne $side} {
+          lappend wrong "$name on the [lindex $place 0] edge"
+        }
+      }
+    }
+    rule [expr {$total > 0 && [llength $wrong] == 0}] \
+      "abstract $pattern on the $side edge ([llength $wrong] of $total elsewhere[expr {[llength $wrong] ? ": [lindex $wrong 0]" : ""}])"
+  }
+  set unplanned {}
+  dict for {name place} $places {
+    set planned 0
+    foreach {pattern side} $pin_edges {
+      if {[string match $pattern $name]} {
+        set planned 1
+      }
+    }
+    if {!$planned} {
+      lappend unplanned $name
+    }
+  }
+  rule [expr {[llength $unplanned] == 0}] "abstract pins all in a planned group ([llength $unplanned] not)"
+
+  if {[catch {
+    lassign {1e9 -1e9 1e9 -1e9 1e9 -1e9} a_low a_high b_low b_high line_low line_high
+    dict for {name place} $places {
+      set y [lindex $place 2]
+      if {[string match pcs_a_* $name]} {
+        set a_low [expr {min($a_low, $y)}]
+        set a_high [expr {max($a_high, $y)}]
+      } elseif {[string match pcs_b_* $name]} {
+        set b_low [expr {min($b_low, $y)}]
+        set b_high [expr {max($b_high, $y)}]
+      } elseif {[string match line_* $name]} {
+        set line_low [expr {min($line_low, $y)}]
+        set line_high [expr {max($line_high, $y)}]
+      }
+    }
+    rule [expr {$b_high < $line_low && $line_high < $a_low}] \
+      "abstract west edge: PCS B below the line clock and reset, PCS A above them"
+    set corner_x [lindex [dict get $places core_clk] 1]
+    rule [expr {$width - $corner_x < 0.1 * $width}] \
+      [format "abstract core_clk %.1f um from the north-east corner" [expr {$width - $corner_x}]]
+  }]} {
+    fail "abstract west and north pins cannot be compared"
+  }
+
+  foreach {name kind} {VDD POWER VSS GROUND} {
+    set layers [expr {[dict exists $supplies "$name $kind"] ? [lsort -unique [dict get $supplies "$name $kind"]] : {}}]
+    rule [expr {$layers eq "TopMetal1"}] "abstract supply pin $name ($kind) on TopMetal1 ([join $layers])"
+  }
+
+  # Obstructions: coverage of each lower layer, and none over a pin
+  set die_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set covered [dict create]
+  set over_pins {}
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    dict incr covered $layer [expr {[$box getDX] * [$box getDY]}]
+    foreach shape $pin_shapes {
+      lassign $shape name pin_layer x0 y0 x1 y1
+      if {$pin_layer eq $layer && [$box xMin] < $x1 && [$box xMax] > $x0
+          && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend over_pins "$name on $layer"
+      }
+    }
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set share [expr {[dict exists $covered $layer] ? [dict get $covered $layer] / $die_area : 0.0}]
+    rule [expr {$share >= 0.99 && $share <= 1.0 + 1e-9}] \
+      [format "abstract obstructions cover %.2f%% of the die on %s" [expr {100 * $share}] $layer]
+  }
+  set above [lsearch -all -inline -not -regexp [dict keys $covered] {^Metal[1-5]$}]
+  rule [expr {[llength $above] == 0}] \
+    "abstract obstructions on Metal1 to Metal5 only ([expr {[llength $above] ? [join $above] : "none above"}])"
+  rule [expr {[llength $over_pins] == 0}] \
+    "no abstract obstruction over a pin ([llength $over_pins] found[expr {[llength $over_pins] ? ": [lindex $over_pins 0]" : ""}])"
+
+  if {$block ne "NULL"} {
+    set block_pins [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+    set lef_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    rule [expr {$block_pins eq $lef_pins}] \
+      "abstract has the block's [llength $block_pins] pins ([llength $lef_pins] in the LEF)"
+  }
+}
+
 # ------------------------------------------------------------------------------
 #  Inputs
 # ------------------------------------------------------------------------------
@@ -59,13 +261,23 @@ if {[catch {
       read_lef $kit/sg13g2_sram/lef/$macro.lef
     }
   }
-  read_def $::env(CHECK_DEF)
-  set channel [open $::env(CHECK_FLOORPLAN_DEF) r]
-  set floorplan [read $channel]
-  close $channel
+  if {![info exists ::env(CHECK_DEF)] && [info exists ::env(CHECK_LEF)]} {
+    set layout 0
+  } else {
+    set layout 1
+    read_def $::env(CHECK_DEF)
+    set channel [open $::env(CHECK_FLOORPLAN_DEF) r]
+    set floorplan [read $channel]
+    close $channel
+  }
 } message]} {
   puts "ERROR check_floorplan: cannot read the inputs: $message"
   exit 2
+}
+
+if {!$layout} {
+  check_abstract $::env(CHECK_LEF)
+  verdict
 }
 
 set db    [ord::get_db]
@@ -405,15 +617,9 @@ proc side_rule {pattern side} {
     "$pattern on the $side edge ([llength $wrong] of $total elsewhere[expr {[llength $wrong] ? ": [lindex $wrong 0]" : ""}])"
 }
 
-side_rule pcs_a_* west
-side_rule pcs_b_* west
-side_rule line_clk west
-side_rule line_rst_n west
-side_rule host_* east
-side_rule apb_* south
-side_rule scan_* south
-side_rule core_clk north
-side_rule core_rst_n north
+foreach {pattern side} $pin_edges {
+  side_rule $pattern $side
+}
 
 proc span {pattern} {
   global sides
@@ -612,12 +818,10 @@ foreach inst $scan_flops {
 rule [expr {$missing == 0}] "every scan flop on exactly one chain ($missing on none)"
 
 # ------------------------------------------------------------------------------
-#  Verdict
+#  Abstract and verdict
 # ------------------------------------------------------------------------------
 
-if {$failures} {
-  puts "check_floorplan: $failures failures"
-  exit 1
+if {[info exists ::env(CHECK_LEF)]} {
+  check_abstract $::env(CHECK_LEF)
 }
-puts "check_floorplan: all rules hold"
-exit 0
+verdict

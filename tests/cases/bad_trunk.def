@@ -41,7 +41,7 @@ PINS 3 ;
         + LAYER Metal3 ( -100 -100 ) ( 100 100 )
         + PLACED ( 100 52500 ) N ;
 END PINS
-NETS 7 ;
+NETS 8 ;
     - core_clk ( PIN core_clk ) ( core_root A ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED Metal5 ( 10000 160020 ) ( 19920 * ) ;
@@ -56,6 +56,8 @@ NETS 7 ;
     - apb_trunk ( apb_root X ) ( apb_branch A ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED Metal5 ( 30000 60060 ) ( 200000 * ) ;
+    - spare_q ( spare_flop Q ) + USE SIGNAL
+      + ROUTED Metal5 ( 60000 60660 ) ( 180000 * ) ;
     - apb_leaf ( apb_branch X ) ( apb_flop CLK ) + USE CLOCK
       + ROUTED Metal2 ( 210000 52500 ) ( 300500 * ) ;
 END NETS
