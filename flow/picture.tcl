@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
-#  picture.tcl : small layout picture for the README
+#  picture.tcl : cells by unit and macros for the layout picture
 # ------------------------------------------------------------------------------
 #
-#  QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=layout.png \
+#  PICTURE_DEF=final.def PICTURE_SHAPES=shapes.txt \
 #    openroad -no_init -exit flow/picture.tcl
+#  python3 flow/picture.py shapes.txt final.def layout.png
 
 source flow/settings.tcl
 
@@ -21,13 +22,73 @@ foreach macro [list $data_macro $context_macro $links_macro] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and the clock nets; the supply straps and signal wires
-# would hide the rest. About 560 pixels across the 2,479 um die keep the
-# file small.
-save_image -resolution 4.4 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Layers/TopMetal1 false} \
-  -display_option {Layers/TopMetal2 false} \
-  $::env(PICTURE_PNG)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set units {u_port_a u_port_b u_xchg u_seq u_bufmgr u_store u_dstore u_host u_apb}
+
+proc box_line {kind box} {
+  global dbu
+  format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMax] / double($dbu)}]
+}
+
+set out [open $::env(PICTURE_SHAPES) w]
+puts $out [box_line die [$block getDieArea]]
+
+# Cells by the unit that their name starts with; the flattened names of
+# buffers added by the flow keep the prefix with an underscore
+set unit_of [dict create]
+foreach inst [$block getInsts] {
+  foreach unit $units {
+    if {[regexp "^$unit\[._\]" [$inst getName]]} {
+      dict set unit_of [$inst getName] $unit
+    }
+  }
+}
+
+# Synthesized gates lost their module's name, so each takes the unit of most
+# of the named cells on its signal nets, over three passes. Nets of more than
+# 16 pins, clock and supply nets, fill and tap cells take no part.
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $unit_of $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne $name && [dict exists $unit_of $other_name]} {
+          dict incr votes [dict get $unit_of $other_name]
+        }
+      }
+    }
+    if {[dict size $votes] > 0} {
+      dict set unit_of $name [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    }
+  }
+}
+
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set kind other
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[dict exists $unit_of [$inst getName]]} {
+    set kind [dict get $unit_of [$inst getName]]
+  }
+  dict incr counts $kind
+  puts $out [box_line $kind [$inst getBBox]]
+}
+
+close $out
+
+dict for {kind count} $counts {
+  puts "picture: $count $kind"
+}
