@@ -43,8 +43,8 @@ PNR_ENV       := FLOW_GRADE=$(GRADE_DIR) FLOW_TRUNK_HOOK=$(TRUNK_HOOK)
 
 .DELETE_ON_ERROR:
 .PHONY: grade synth floorplan stitch place cell-count eqcheck flow-checks \
-        flow-checks-bad check-floorplan check-floorplan-bad ci-flow clean-flow FORCE \
-        scan-sim scan-sim-bad xcheck xcheck-bad bench-sim
+        flow-checks-bad check-floorplan check-floorplan-bad check-floorplan-lef-bad ci-flow clean-flow FORCE \
+        scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad
 
 # Hash of a stage's inputs and tool version; the file is replaced only when
 # the hash changes
@@ -150,10 +150,16 @@ flow-checks-bad: $(PLACE_DIR)/2_place.odb
 	  if [ $$status -eq 1 ]; then echo "flow checks refused the bad constraints, as they must"; \
 	  else echo "flow checks gave $$status on bad constraints"; exit 1; fi
 
-check-floorplan: $(PLACE_DIR)/2_place.odb $(FLOORPLAN_DIR)/1_floorplan.odb
+# With CHECK_LEF the block's abstract is checked too; the sign-off run sets
+# it to the hand-off LEF
+CHECK_LEF ?=
+signoff: export CHECK_LEF = $(HANDOFF_DIR)/fcrx.lef
+
+check-floorplan: $(PLACE_DIR)/2_place.odb $(FLOORPLAN_DIR)/1_floorplan.odb $(CHECK_LEF)
 	CHECK_DEF=$(PLACE_DIR)/2_place.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DIR)/1_floorplan.def \
+	  $(if $(CHECK_LEF),CHECK_LEF=$(CHECK_LEF)) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|ERROR)|check_floorplan' $(PLACE_DIR)/check_floorplan.log; exit $$status
+	  status=$$?; grep -E '^(pass|FAIL|ERROR)|check_floorplan|Error' $(PLACE_DIR)/check_floorplan.log; exit $$status
 
 # The floorplan check must refuse a tiny layout that breaks its rules
 check-floorplan-bad:
@@ -163,6 +169,21 @@ check-floorplan-bad:
 	  status=$$?; grep -E '^(FAIL|ERROR)|check_floorplan' $(BUILD)/check_floorplan_bad.log; \
 	  if [ $$status -eq 1 ]; then echo "floorplan check refused the bad layout, as it must"; \
 	  else echo "floorplan check gave $$status on the bad layout"; exit 1; fi
+
+# The same check must refuse an abstract with host_irq off its edge, and one
+# with host_irq off its layer; a refusal for any other reason does not count
+check-floorplan-lef-bad:
+	@mkdir -p $(BUILD)
+	@status=0; for case in edge layer; do \
+	  CHECK_LEF=tests/cases/bad_abstract_$$case.lef \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_lef_$$case.log 2>&1; \
+	  result=$$?; grep -E '^(FAIL|ERROR)|check_floorplan|Error' $(BUILD)/check_floorplan_lef_$$case.log; \
+	  if [ $$result -eq 1 ] && grep -q '^FAIL .*host_irq' $(BUILD)/check_floorplan_lef_$$case.log \
+	     && [ $$(grep -c '^FAIL' $(BUILD)/check_floorplan_lef_$$case.log) -eq 1 ] \
+	     && ! grep -q 'Error' $(BUILD)/check_floorplan_lef_$$case.log; then \
+	    echo "floorplan check refused bad_abstract_$$case.lef, as it must"; \
+	  else echo "floorplan check gave $$result on bad_abstract_$$case.lef"; status=1; fi; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 #  Equivalence of the placed netlist with the RTL
@@ -267,22 +288,44 @@ BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_DIR   := $(BUILD)/bench_sim
 
+# The probes of the line FIFO level and the page wait reach inside the
+# design, which the sign-off command's bench must not do, so they are bound
+# in these runs alone, and every run must print the level it measured
+BENCH_PROBES := tb/fcrx_tb_probe.sv
+
 bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	@test -n "$(BENCH_RUNS)" || { echo "bench-sim: no runs in design.json"; exit 1; }
 	@status=0; for run in $(BENCH_RUNS); do \
 	  timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_FLAGS) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    --top fcrx_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1 || status=1; \
+	    $(BENCH_PROBES) --top fcrx_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1 || status=1; \
 	  test "$$(tail -1 $(BENCH_DIR)/$$run.log)" = "BENCH PASS" || status=1; \
-	  echo "$$run: $$(grep -hE '^(BENCH (PASS|FAIL)|CASE .*FAIL|FIGURE line_rate_pct)' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
+	  grep -q '^FIGURE line_fifo_level_max' $(BENCH_DIR)/$$run.log || status=1; \
+	  echo "$$run: $$(grep -hE '^(BENCH (PASS|FAIL)|CASE .*FAIL|FIGURE (line_rate_pct|line_fifo_level_max|page_wait_max_cycles))' \
+	    $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
+	done; exit $$status
+
+# The level and page-wait checks must fail when their limits are set below
+# what the workload and the page-wait case reach
+bench-probes-bad:
+	@mkdir -p $(BENCH_DIR)
+	@status=0; for case in "workload +fifo_level_limit=4:line FIFO: the write side counts" \
+	    "segment +page_wait_bound=0:page wait: a port waited"; do \
+	  args=$${case%%:*}; message=$${case#*:}; run=$${args%% *}; \
+	  timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_FLAGS) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    $(BENCH_PROBES) --top fcrx_tb +test=$$args > $(BENCH_DIR)/$$run.bad.log 2>&1; \
+	  if grep -q "$$message" $(BENCH_DIR)/$$run.bad.log && grep -q '^BENCH FAIL' $(BENCH_DIR)/$$run.bad.log; then \
+	    echo "$$run refused $${args#* }, as it must"; \
+	  else echo "$$run did not refuse $${args#* }"; status=1; fi; \
 	done; exit $$status
 
 # ------------------------------------------------------------------------------
 #  CI: the flow through placement and its checks
 # ------------------------------------------------------------------------------
 
-ci-flow: cell-count place flow-checks flow-checks-bad check-floorplan check-floorplan-bad eqcheck \
-         scan-sim scan-sim-bad xcheck xcheck-bad bench-sim
+ci-flow: cell-count place flow-checks flow-checks-bad check-floorplan check-floorplan-bad \
+         check-floorplan-lef-bad clock-report-bad trunk-report-bad eqcheck \
+         scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQCHECK_DIR) $(SCAN_DIR) $(XCHECK_DIR) \
@@ -387,7 +430,21 @@ $(FINISH_DIR)/fcrx_%.lib: $(FINISH_DIR)/6_final.odb
 	  $(LAYPNR) -exit flow/finish.tcl > $(FINISH_DIR)/view_$*.log 2>&1 \
 	  || { tail -20 $(FINISH_DIR)/view_$*.log; exit 1; }
 
-$(FINISH_DIR)/fcrx_func.sdc: $(FINISH_DIR)/fcrx_slow.lib
+# The slow view's port arcs against flat timing of the same paths
+view-arcs: $(FINISH_DIR)/fcrx_slow.lib
+	FLOW_DB=$(FINISH_DIR)/6_final.odb FLOW_SPEF=$(FINISH_DIR)/6_final.spef FLOW_GRADE=$(GRADE_DIR) \
+	  VIEW_SDC=$(FINISH_DIR)/view_fcrx_func.sdc VIEW_LIB=$(FINISH_DIR)/fcrx_slow.lib \
+	  VIEW_MODEL=$(FINISH_DIR)/fcrx_slow_model.lib \
+	  $(LAYPNR) -exit scripts/view_arcs.tcl > $(FINISH_DIR)/view_arcs.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/view_arcs.log; exit 1; }
+	@grep '^view_arcs:' $(FINISH_DIR)/view_arcs.log
+
+# Hand-off constraints of each mode, in a session of its own
+$(FINISH_DIR)/fcrx_func.sdc $(FINISH_DIR)/fcrx_shift.sdc: $(FINISH_DIR)/fcrx_%.sdc: $(FINISH_DIR)/6_final.odb
+	$(PNR_ENV) FLOW_DB=$< FLOW_SPEF=$(FINISH_DIR)/6_final.spef FLOW_OUTPUT=$(FINISH_DIR) \
+	  FLOW_STEP=sdc FLOW_MODE=$* \
+	  $(LAYPNR) -exit flow/finish.tcl > $(FINISH_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/sdc_$*.log; exit 1; }
 
 # The final step writes its DEF, netlist, SPEF and LEF along with the
 # database, so rules that read them depend on the database, which make
@@ -400,7 +457,8 @@ $(GDS_DIR)/fcrx.gds: $(FINISH_DIR)/6_final.odb flow/stream.py
 	  || { tail -5 $(GDS_DIR)/stream.log; exit 1; }
 	@tail -1 $(GDS_DIR)/stream.log
 
-HANDOFF_VIEWS := fcrx.gds fcrx.lef fcrx.v fcrx.spef fcrx_func.sdc $(VIEW_CORNERS:%=fcrx_%.lib)
+HANDOFF_VIEWS := fcrx.gds fcrx.lef fcrx.v fcrx.spef fcrx_func.sdc fcrx_shift.sdc fcrx_grade.sdc \
+                 grade.tcl clock_trunks.rpt $(VIEW_CORNERS:%=fcrx_%.lib)
 
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%)
 
@@ -420,16 +478,43 @@ $(HANDOFF_DIR)/fcrx.lef: $(FINISH_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(FINISH_DIR)/fcrx.lef $@
 
-$(HANDOFF_DIR)/fcrx_func.sdc $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fcrx_%.lib): $(HANDOFF_DIR)/%: $(FINISH_DIR)/%
+$(HANDOFF_DIR)/fcrx_func.sdc $(HANDOFF_DIR)/fcrx_shift.sdc $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fcrx_%.lib): \
+  $(HANDOFF_DIR)/%: $(FINISH_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/fcrx_grade.sdc: constraints/fcrx_grade.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/grade.tcl: flow/grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The trunk check's verdict belongs to the own checks, where a listed miss
+# is open. The copy needs only a whole report of this database: the log must
+# end in the check's summary and show no error.
+$(HANDOFF_DIR)/clock_trunks.rpt: $(FINISH_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	-@$(MAKE) --no-print-directory trunk-report > /dev/null
+	@test $(FINISH_DIR)/clock_trunks.rpt -nt $(FINISH_DIR)/6_final.def \
+	  && grep -q '^trunk_report:' $(FINISH_DIR)/trunk_report.log \
+	  && ! grep -q '^ERROR' $(FINISH_DIR)/trunk_report.log \
+	  || { echo "no whole trunk report of $(FINISH_DIR)/6_final.def"; exit 1; }
+	cp $(FINISH_DIR)/clock_trunks.rpt $@
+
 picture: doc/fcrx_layout.png
 
-doc/fcrx_layout.png: $(FINISH_DIR)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/6_final.def PICTURE_PNG=$@ \
+# Cells by unit and macros from the layout tool, trunks from the DEF, drawn
+# by KLayout
+doc/fcrx_layout.png: $(FINISH_DIR)/6_final.odb flow/picture.tcl flow/picture.py
+	PICTURE_DEF=$(FINISH_DIR)/6_final.def PICTURE_SHAPES=$(FINISH_DIR)/picture_shapes.txt \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(FINISH_DIR)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py $(FINISH_DIR)/picture_shapes.txt \
+	  $(FINISH_DIR)/6_final.def $@ >> $(FINISH_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(FINISH_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(FINISH_DIR)/picture.log
 
 # ------------------------------------------------------------------------------
 #  Clock reports on the final layout
@@ -442,7 +527,7 @@ clock-report: $(FINISH_DIR)/6_final.odb
 	  grep '^ERROR' $(FINISH_DIR)/clock_report.log; exit $$status
 
 # The two flops of the test layout lie four delay cells apart on the clock
-clock-report-bad:
+clock-report-bad: $(GRADE_DIR)/done
 	@mkdir -p $(BUILD)
 	@CLOCK_DEF=tests/cases/bad_clock.def CLOCK_SDC=tests/cases/bad_clock.sdc CLOCK_LIBS=$(GRADE_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1; \
@@ -456,7 +541,8 @@ trunk-report: $(FINISH_DIR)/6_final.odb
 	  status=$$?; sed -n '/^trunk_report:/,$$p' $(FINISH_DIR)/trunk_report.log; \
 	  grep '^ERROR' $(FINISH_DIR)/trunk_report.log; exit $$status
 
-# A trunk of the test layout runs on Metal3 and another at single width
+# A trunk of the test layout runs on Metal3, another at single width, and a
+# third 0.30 um from a signal wire
 trunk-report-bad:
 	@mkdir -p $(BUILD)
 	@TRUNK_DEF=tests/cases/bad_trunk.def TRUNK_REPORT=$(BUILD)/clock_trunks_bad.rpt \
@@ -465,5 +551,5 @@ trunk-report-bad:
 	  if [ $$status -eq 1 ]; then echo "trunk report refused the bad trunks, as it must"; \
 	  else echo "trunk report gave $$status on the bad trunks"; exit 1; fi
 
-.PHONY: cts groute route eco finish views gds handoff picture \
+.PHONY: cts groute route eco finish views view-arcs gds handoff picture \
         clock-report clock-report-bad trunk-report trunk-report-bad
