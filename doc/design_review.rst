@@ -370,10 +370,20 @@ layout of the closure changes) unless the row names the release run.
        without reset, and the free-entry count of the exchange table without
        reset.
      - medium
-     - Tests with a core reset in mid-traffic and an access in the first
-       cycle after it ends.
-     - Mutant check of the sign-off command.
-     - see the release run
+     - No fix of the design. Core resets in mid-traffic now check that both
+       host ready outputs rise within the 4 core cycles of the Interface,
+       section 9.5, with a read and a page return offered in the first
+       cycle after the release. Neither mutant changes what the ports show
+       within the Interface's rules. Without the first stage's reset the
+       core leaves reset one cycle sooner, and the ready outputs rise after
+       2 core cycles instead of 3, which the Interface allows. The
+       free-entry count reloads from the entry flags on every core clock
+       edge, so it is right from the first edge of a reset, while every
+       reader of it is still held in reset.
+     - Mutant check of the sign-off command; both mutated copies run
+       through the reset_core, apb, segment, reset_apb and workload runs.
+     - open: both mutants survive (28 of 30 and 20 of 20 caught); counted
+       as survivors
    * - CR7
      - The kit's extra DRC rules had never run on the block.
      - medium
