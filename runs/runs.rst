@@ -70,3 +70,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 49,196 cells, 57%, die 4.098 mm2
+   * - 006
+     - bd3b77d
+     - GDS, 22 sign-off checks
+     - +0.402
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - trunk rule met, 8,634 segments; IR drop 0.110%
