@@ -79,3 +79,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - trunk rule met, 8,634 segments; IR drop 0.110%
+   * - 007
+     - a772c93
+     - GDS, whole sign-off (release 1.0)
+     - +0.402
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 47,795 cells, 56%, die 4.098 mm2; SIGNOFF PASS
