@@ -287,7 +287,8 @@ each. No test or run has been made yet.
 The routed and signed-off design of run 005 was read against the
 requirements, and the findings below were made. Each was fixed at its cause
 or is listed with its reason. Results are those of run 006 (the working
-layout of the closure changes) unless the row names the release run.
+layout of the closure changes) unless the row names another run. The
+release run 007 gave the same layout and figures.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,8 @@ layout of the closure changes) unless the row names the release run.
        count against the estimate of about 31,000.
      - Size check of the sign-off command, and the cell count of the
        synthesis stage.
-     - pass: see the release run
+     - pass: run 007, 31,510 logic cells against the estimate of about
+       31,000; size check passed
    * - CR6
      - Two mutants survived: the first stage of the core reset synchronizer
        without reset, and the free-entry count of the exchange table without
