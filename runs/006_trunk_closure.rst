@@ -111,8 +111,8 @@ Pin access pieces, the wire inside or next to a cell pin or port, are
 measured but exempt from the width and spacing rules. On Metal1 to Metal3,
 626 of them lie closer than twice the minimum spacing to another net
 (smallest 0.180 um on Metal1). The report reads twice the minimum spacing
-as 0.42 um on Metal4 and Metal5; the LEF's own spacing for wires of 0.39 um
-and wider, 0.24 um, would make it 0.48 um, which some trunk pairs beside
-each other (0.43 to 0.47 um) do not meet. The router's patch rectangles of
+as 0.42 um on Metal4 and Metal5. The LEF's own spacing for wires of 0.39 um
+and wider, 0.24 um, would make it 0.48 um, which some segments do not meet,
+since the smallest spacings are 0.430 um on Metal4 and 0.420 um on Metal5. The router's patch rectangles of
 trunk nets are counted only as neighbours of other trunks, not checked
 themselves.

@@ -79,7 +79,8 @@ Open, unchecked or weak, as the run records show them:
   on Metal1 to Metal3) are listed but exempt, and 626 of them lie closer
   than twice the minimum spacing to another net; the report takes double
   spacing as 0.42 um, where the LEF's 0.24 um for wires of 0.39 um and
-  wider would make 0.48 um, which some trunks beside each other miss;
+  wider would make 0.48 um, which some trunk segments miss (the smallest
+  spacing is 0.430 um on Metal4 and 0.420 um on Metal5);
 - the line FIFO level and the page wait are measured in the project's
   simulator runs (`make bench-sim`, in CI) and by an RTL assertion on the
   page wait, but not in the sign-off command's bench, which may not reach
