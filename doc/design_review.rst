@@ -391,5 +391,6 @@ release run 007 gave the same layout and figures.
      - medium
      - The DRC was run once with the extra rules (run 008). Metal fill and
        the density rules belong to the chip (Integration notes, section 1).
-     - DRC with the extra rules on the final GDS.
-     - see run 008
+     - DRC with the extra rules on the release GDS.
+     - open: run 008, no marker in any part but the latch-up rules, which
+       had not finished after 3 h 39 min

@@ -88,3 +88,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 47,795 cells, 56%, die 4.098 mm2; SIGNOFF PASS
+   * - 008
+     - a772c93
+     - DRC with the kit's extra rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 8 of 9 parts; latch-up part not finished
+     - run stopped unfinished after 3 h 39 min on that part

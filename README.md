@@ -46,7 +46,7 @@ project checkout, so that the lock was compared. Runs are described in
 | Line FIFO level, write side | at most 15 words | 11 words (table run) | 006 tree, bench-sim |
 | Wait for a free page | at most 1 core cycle | 1 cycle (segment run's page-wait case) | 006 tree, bench-sim |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 007, a772c93 |
-| DRC, the kit's extra rules | clean | not finished: run 008 was still running at this commit | 008, a772c93 |
+| DRC, the kit's extra rules | clean | 0 markers in every part but the latch-up rules, which had not finished after 3 h 39 min: not passed | 008, a772c93 |
 | Line rate, workload run | 100% | 100% (minimum and maximum frames) | 007, a772c93 |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | 007, a772c93 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 007, a772c93 |
@@ -69,8 +69,10 @@ CR3).
 
 Open, unchecked or weak, as the run records show them:
 - the kit's extra DRC rules are left out of the sign-off run at this size,
-  as the sign-off command does at a release; run 008 runs them on the
-  release GDS and had not finished at this commit, so they count as not run;
+  as the sign-off command does at a release; run 008 ran them on the
+  release GDS, and every part gave no marker but the latch-up rules (LU.c,
+  LU.c1), which had not finished after 3 hours 39 minutes, so the extra
+  rules are not passed;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
 - the double spacing of the trunks is measured by the project's trunk
