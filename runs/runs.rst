@@ -96,4 +96,4 @@ marks a figure that the stage does not give.
      - \-
      - \-
      - 0 in 8 of 9 parts; latch-up part not finished
-     - run stopped unfinished after 3 h 39 min on that part
+     - latch-up part still running after 3 h 39 min
