@@ -73,9 +73,39 @@ with_output_to_variable text {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
     -loops -generated_clocks -no_output_delay
 }
-rule [expr {[string trim $text] eq ""}] "check_setup: no unconstrained endpoint or unclocked register"
-if {[string trim $text] ne ""} {
-  puts [join [lrange [split [string trim $text] "\n"] 0 20] "\n"]
+
+# Spare flops have their clock and data tied off and no load
+# (Specification, section 13), so their pins are the only unclocked or
+# unconstrained ones allowed. A warning whose every pin is a spare's is left
+# out with them.
+set groups {}
+foreach line [split [string trim $text] "\n"] {
+  if {[regexp {^\s+(\S+)} $line -> pin] && [llength $groups] > 0} {
+    lset groups end 1 [concat [lindex $groups end 1] [list $pin]]
+  } elseif {[string trim $line] ne ""} {
+    lappend groups [list $line {}]
+  }
+}
+set spare_pins 0
+set kept {}
+foreach group $groups {
+  lassign $group heading pins
+  set others {}
+  foreach pin $pins {
+    if {[string match spare_*_dff_*/* $pin]} {
+      incr spare_pins
+    } else {
+      lappend others "  $pin"
+    }
+  }
+  if {[llength $pins] == 0 || [llength $others] > 0} {
+    lappend kept $heading {*}$others
+  }
+}
+rule [expr {[llength $kept] == 0}] \
+  "check_setup: no unconstrained endpoint or unclocked register ($spare_pins pins of spare flops left out)"
+if {[llength $kept] > 0} {
+  puts [join [lrange $kept 0 20] "\n"]
 }
 
 # Inputs without a delay are the asynchronous resets, which set_max_delay bounds

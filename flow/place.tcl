@@ -40,6 +40,20 @@ buffer_ports -inputs
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# The plan of clusters for the spare check
+set plan [open $output/2_place_spares.txt w]
+puts $plan "# Written by flow/spares.tcl: cluster, site x y (um)"
+for {set index 0} {$index < [llength $sites]} {incr index} {
+  puts $plan [format "c%02d %.2f %.2f" $index {*}[lindex $sites $index]]
+}
+close $plan
+
+# ------------------------------------------------------------------------------
 #  Repair and legal places
 # ------------------------------------------------------------------------------
 
@@ -51,6 +65,13 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Spares stay where they are from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 estimate_parasitics -placement
 report_clock_slack $output/2_place_timing.rpt

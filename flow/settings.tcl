@@ -69,3 +69,28 @@ set scan_twins {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+
+# Mix of one cluster: kind, cell, count (Specification, section 13)
+set spare_mix {
+  dff    sg13g2_dfrbpq_1  4
+  aoi22  sg13g2_a22oi_1   2
+  aoi21  sg13g2_a21oi_1   1
+  oai21  sg13g2_o21ai_1   2
+  nand2  sg13g2_nand2_1   2
+  nor2   sg13g2_nor2_1    1
+  xor2   sg13g2_xor2_1    1
+  xnor2  sg13g2_xnor2_1   1
+  mux2   sg13g2_mux2_1    1
+  inv    sg13g2_inv_2     2
+  buf    sg13g2_buf_4     1
+}
+set spare_pitch         480.0
+set spare_dense_factor  2.0
+set spare_least_cells   40
+set spare_reach         300.0
+set spare_row_width     24.0
+set spare_tie_fanout    8

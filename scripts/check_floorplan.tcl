@@ -682,16 +682,19 @@ rule [expr {$signal_wires_above == 0}] "signal wiring on $target_layers ($signal
 set scan_masters [dict values $scan_twins]
 set plain_flops 0
 set scan_flops {}
+# Spare flops stay out of the chains (Specification, section 13)
 foreach inst [$block getInsts] {
   set kind [[$inst getMaster] getName]
-  if {[dict exists $scan_twins $kind]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[dict exists $scan_twins $kind]} {
     incr plain_flops
   } elseif {$kind in $scan_masters} {
     lappend scan_flops $inst
   }
 }
 rule [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
-  "every flop is a scan flop ([llength $scan_flops] scan, $plain_flops plain)"
+  "every flop but the spares is a scan flop ([llength $scan_flops] scan, $plain_flops plain)"
 
 # Loads reached from a net through buffers and inverters
 proc reached {net} {
