@@ -163,35 +163,71 @@ foreach sram $srams {
 #  Clock-trunk rule
 # ------------------------------------------------------------------------------
 
-# Width and least spacing of each trunk layer, from the technology LEF
+# Width of each trunk layer and its spacing table, from the technology LEF.
+# A trunk takes the table row of its own doubled width and the widest
+# parallel-run column, since the wide-wire spacing of that row (0.24 um on
+# Metal4 and Metal5 from 0.39 um) is larger than the first row's.
 set layer ""
+set in_table 0
 set widths [dict create]
-set spacings [dict create]
+set rows [dict create]
 foreach line [read_lines $kit/sg13g2_stdcell/lef/sg13g2_tech.lef] {
   if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
     set layer $name
+    set in_table 0
   } elseif {$layer in $trunk_layers} {
     if {[regexp {^\s+WIDTH\s+([0-9.]+)\s*;} $line -> value]} {
       dict set widths $layer $value
-    } elseif {[regexp {^\s+WIDTH\s+0\.00*\s+([0-9.]+)} $line -> value]} {
-      dict set spacings $layer $value
+    } elseif {[regexp {^\s+SPACINGTABLE} $line]} {
+      set in_table 1
+    } elseif {$in_table && [regexp {^\s+WIDTH\s+([0-9.]+)\s+([0-9.\s]+?)\s*;?\s*$} $line -> row_width values]} {
+      dict lappend rows $layer [list $row_width [regexp -all -inline {[0-9.]+} $values]]
+      if {[string match {*;*} $line]} {
+        set in_table 0
+      }
     }
   }
 }
 
+# The router's spacing where it differs from the rule. At 0.48 um on Metal4
+# the router could not lead five trunks out of their pins at width (147 um
+# of single-width wire). Metal4 tracks are 0.48 um apart, so at 0.42 um the
+# nearest parallel wire on a track is two tracks away, 0.66 um from a trunk,
+# and the trunk report holds every run to the rule.
+set trunk_router_spacing {Metal4 0.42}
+
 set width_pairs {}
+set rule_pairs {}
 set spacing_pairs {}
 foreach layer $trunk_layers {
-  if {![dict exists $widths $layer] || ![dict exists $spacings $layer]} {
-    puts stderr "grade: no width or spacing for $layer in the technology LEF"
+  if {![dict exists $widths $layer] || ![dict exists $rows $layer]} {
+    puts stderr "grade: no width or spacing table for $layer in the technology LEF"
     exit 1
   }
-  lappend width_pairs $layer [expr {$trunk_factor * [dict get $widths $layer]}]
-  lappend spacing_pairs $layer [expr {$trunk_factor * [dict get $spacings $layer]}]
+  set trunk_width [expr {$trunk_factor * [dict get $widths $layer]}]
+  set spacing ""
+  foreach row [dict get $rows $layer] {
+    lassign $row row_width values
+    if {$row_width <= $trunk_width} {
+      set spacing [tcl::mathfunc::max {*}$values]
+    }
+  }
+  if {$spacing eq ""} {
+    puts stderr "grade: no spacing row of $layer for width $trunk_width"
+    exit 1
+  }
+  lappend width_pairs $layer $trunk_width
+  lappend rule_pairs $layer [expr {$trunk_factor * $spacing}]
+  if {[dict exists $trunk_router_spacing $layer]} {
+    lappend spacing_pairs $layer [dict get $trunk_router_spacing $layer]
+  } else {
+    lappend spacing_pairs $layer [expr {$trunk_factor * $spacing}]
+  }
 }
 
 set channel [open $output/clock_ndr.tcl w]
 puts $channel "# Written by flow/grade.tcl: clock trunks at double width and spacing"
+puts $channel "# Trunk rule, over parallel runs of 1 um or more: width {$width_pairs} spacing {$rule_pairs}"
 puts $channel "create_ndr -name clock_trunk -width {$width_pairs} -spacing {$spacing_pairs}"
 close $channel
-puts "grade: clock_ndr.tcl, width {$width_pairs} spacing {$spacing_pairs}"
+puts "grade: clock_ndr.tcl, width {$width_pairs} spacing {$spacing_pairs}, rule spacing {$rule_pairs}"
