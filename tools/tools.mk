@@ -118,7 +118,7 @@ $(PLACE_DIR)/2_1_stitch.odb: $(PLACE_DIR)/stitch_inputs.sha256
 place: $(PLACE_DIR)/2_place.odb
 
 $(PLACE_DIR)/place_inputs.sha256: $(PLACE_DIR)/2_1_stitch.odb FORCE
-	$(call input_hash,$(PLACE_DIR)/2_1_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl,$(LAYPNR) --version)
+	$(call input_hash,$(PLACE_DIR)/2_1_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/report.tcl,$(LAYPNR) --version)
 
 $(PLACE_DIR)/2_place.odb: $(PLACE_DIR)/place_inputs.sha256
 	$(PNR_ENV) FLOW_DB=$(PLACE_DIR)/2_1_stitch.odb FLOW_OUTPUT=$(PLACE_DIR) FLOW_STEP=place \
