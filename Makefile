@@ -44,7 +44,7 @@ ci: function ci-flow early
 
 # The project's own checks, each under the key that signoff/pending uses for
 # it. A failing check fails the target unless its key is listed there.
-OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report
+OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report spare-check
 
 own-checks:
 	@status=0; \
@@ -72,6 +72,7 @@ help:
 	@echo "make ci-flow    placement with its checks and the equivalence check"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make model      protocol models (not in CI)"
+	@echo "make line-rate  cycle model of credits, backing and segments (not in CI)"
 	@echo "make ci         everything that CI runs"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block"
 	@echo "make signoff    the block to GDS, the own checks and the whole sign-off run"
