@@ -325,7 +325,8 @@ bench-probes-bad:
 
 ci-flow: cell-count place flow-checks flow-checks-bad check-floorplan check-floorplan-bad \
          check-floorplan-lef-bad clock-report-bad trunk-report-bad eqcheck \
-         scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad
+         scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad \
+         spare-check-placed spare-check-bad
 
 clean-flow:
 	rm -rf $(GRADE_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQCHECK_DIR) $(SCAN_DIR) $(XCHECK_DIR) \
@@ -458,7 +459,7 @@ $(GDS_DIR)/fcrx.gds: $(FINISH_DIR)/6_final.odb flow/stream.py
 	@tail -1 $(GDS_DIR)/stream.log
 
 HANDOFF_VIEWS := fcrx.gds fcrx.lef fcrx.v fcrx.spef fcrx_func.sdc fcrx_shift.sdc fcrx_grade.sdc \
-                 grade.tcl clock_trunks.rpt $(VIEW_CORNERS:%=fcrx_%.lib)
+                 grade.tcl clock_trunks.rpt fcrx_spares.txt $(VIEW_CORNERS:%=fcrx_%.lib)
 
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%)
 
@@ -502,6 +503,13 @@ $(HANDOFF_DIR)/clock_trunks.rpt: $(FINISH_DIR)/6_final.odb
 	  && ! grep -q '^ERROR' $(FINISH_DIR)/trunk_report.log \
 	  || { echo "no whole trunk report of $(FINISH_DIR)/6_final.def"; exit 1; }
 	cp $(FINISH_DIR)/clock_trunks.rpt $@
+
+# Every spare and tie cell with its cell, cluster and place, for later ECOs
+$(HANDOFF_DIR)/fcrx_spares.txt: $(FINISH_DIR)/6_final.odb scripts/spare_check.tcl
+	@mkdir -p $(@D)
+	SPARE_DB=$< SPARE_LIST=$@ $(LAYPNR) -no_init -exit scripts/spare_check.tcl > $(FINISH_DIR)/spare_list.log 2>&1 \
+	  || { tail -5 $(FINISH_DIR)/spare_list.log; exit 1; }
+	@grep '^spare_check:' $(FINISH_DIR)/spare_list.log
 
 picture: doc/fcrx_layout.png
 
@@ -553,3 +561,53 @@ trunk-report-bad:
 
 .PHONY: cts groute route eco finish views view-arcs gds handoff picture \
         clock-report clock-report-bad trunk-report trunk-report-bad
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+
+# Logic cells of the netlist, the clusters of the plan that placement writes
+# beside its database (one line each), and the register distance of the
+# Specification, section 13.2
+SPARE_PLAN        := $(PLACE_DIR)/2_place_spares.txt
+SPARE_DISTANCE_UM ?= 320
+SPARE_SETUP        = SPARE_LOGIC_CELLS=$$(awk '$$1 == "logic_cells" {print $$2}' $(SYNTH_DIR)/cell_count.txt) \
+                     SPARE_CLUSTERS=$$(grep -c '^c[0-9]' $(SPARE_PLAN)) SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM)
+
+# $(1) database, $(2) folder of the log and report
+define spare_check
+env SPARE_DB=$(1) SPARE_REPORT=$(2)/spares.rpt $(SPARE_SETUP) \
+	  $(LAYPNR) -no_init -exit scripts/spare_check.tcl > $(2)/spare_check.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|ERROR|      )|^spare_check|Error' $(2)/spare_check.log; exit $$status
+endef
+
+spare-check: $(FINISH_DIR)/6_final.odb
+	@$(call spare_check,$<,$(FINISH_DIR))
+
+spare-check-placed: $(PLACE_DIR)/2_place.odb
+	@$(call spare_check,$<,$(PLACE_DIR))
+
+# The check must refuse the placement with cluster c03 deleted and
+# spare_c05_nand2_0/A on a register's D net, naming both faults, and with
+# cluster c00 deleted alone, where only the spare count and the distance may
+# fail beside the missing cluster
+spare-check-bad: $(PLACE_DIR)/2_place.odb
+	@status=0; for case in spares spare_cluster; do \
+	  log=$(PLACE_DIR)/spare_check_bad_$$case.log; \
+	  env SPARE_DB=$< SPARE_EDIT=tests/cases/bad_$$case.tcl $(SPARE_SETUP) \
+	    $(LAYPNR) -no_init -exit scripts/spare_check.tcl > $$log 2>&1; \
+	  result=$$?; grep -E '^(FAIL|ERROR)|^spare_check|Error' $$log; \
+	  if [ $$case = spares ]; then \
+	    grep -q '^FAIL .*missing c03' $$log && grep -q '^FAIL .*spare_c05_nand2_0/A' $$log; \
+	  else \
+	    grep -q '^FAIL .*missing c00' $$log \
+	      && ! grep '^FAIL' $$log | grep -qvE 'missing c00|logic cells|largest distance'; \
+	  fi; named=$$?; \
+	  grep -q '^spare_check: .* failures\?$$' $$log || named=1; \
+	  if [ $$result -eq 1 ] && [ $$named -eq 0 ]; then \
+	    echo "spare check refused bad_$$case.tcl, as it must"; \
+	  else echo "spare check gave $$result on bad_$$case.tcl, faults named: $$([ $$named -eq 0 ] && echo yes || echo no)"; \
+	    status=1; fi; \
+	done; exit $$status
+
+.PHONY: spare-check spare-check-placed spare-check-bad
