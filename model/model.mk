@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-#  model.mk : protocol models checked with rumur
+#  model.mk : protocol models and the line-rate cycle model
 # ------------------------------------------------------------------------------
 
 RUMUR         ?= rumur
@@ -43,3 +43,16 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/% | model-tool
 	if [ $$status -eq 124 ]; then echo "model: $*: FAIL, past $(MODEL_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "model: $*: FAIL"; grep -E -A3 'error trace|not hit' $(MODEL_DIR)/$*.log; exit 1; fi; \
 	echo "model: $*: PASS"
+
+# ------------------------------------------------------------------------------
+#  Line-rate cycle model
+# ------------------------------------------------------------------------------
+
+PYTHON          ?= python3
+LINE_RATE_FLAGS ?=
+
+.PHONY: line-rate
+
+line-rate:
+	@mkdir -p $(MODEL_DIR)
+	$(PYTHON) model/line_rate.py $(LINE_RATE_FLAGS) --output $(MODEL_DIR)/line_rate.txt

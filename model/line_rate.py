@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+#  line_rate.py : cycle model of the FCRX line rate
+# ------------------------------------------------------------------------------
+#
+# Rules and delays taken, by section of the Specification:
+#   3     one lookup a cycle, first payload word 4 cycles after it, one frame
+#         end a cycle and none in a cut's row write; a descriptor start takes
+#         the lookup slot, and a cut holds off lookups until its row write
+#   4.4   link table one access a cycle: links and free-list pops, then page
+#         returns, then walk reads; a walk reads a page every 3 cycles
+#   5.1   3 credits a port, one R_RDY a line cycle; release flop and Gray
+#         count flop in the core, two line flops, the R_RDY flop
+#   5.2   release when F - R >= 33, and also E >= 7 - W while a final
+#         descriptor waits; two ports wanting a release are served in turn
+#   5.3   commit at the end word; every frame of the model ends good
+#   5.4   cut only while (F - R) + D < 33 ("current"), or with R taken over
+#         all six credits, withheld ones included ("all-credits"); the longest
+#         open chain with no frame in flight, as chosen two cycles before,
+#         and none for 2 cycles after a frame end
+#   11.1  a word reaches the line FIFO 2 line cycles after the line, and the
+#         core reads it after the write pointer synchronizer
+#   11.3  33 pages back a credit, 256 pages of 64 bytes
+# From the RTL: 42 exchange entries; a descriptor is queued to the host (2
+# deep) 4 cycles after its start and D counts its pages from then; no cut for
+# 4 cycles after a segment is queued; a walk restarts 3 cycles late after each
+# page-list word; the last word leaves 2 cycles after the last link.
+# From the testbench: frames of SOF, 6 header words, payload, CRC and EOF, then
+# 6 idles; the host takes every descriptor word at once, reads a 64-bit word a
+# cycle with data 4 cycles later and returns each page once read; line rate is
+# counted as the senders count it.
+#
+# Left out: errors, rollbacks, resets, timeouts and HOLD; the ready queue of
+# four pages and the page bus wait; context SRAM accesses other than cuts,
+# descriptor starts and lookups, so no header stall behind a commit. Frames of
+# 0 or 2,112 bytes leave no part-filled page. Delays are within a few cycles
+# of the RTL, not exact.
+
+import argparse
+import collections
+import sys
+import time
+
+CORE_UNITS = 425                 # 1 / 119.5 MHz
+LINE_UNITS = 478                 # 1 / 106.25 MHz
+PAGES = 256
+FRAME_PAGES = 33
+CREDITS = 3
+WORDS_PER_PAGE = 16
+READS_PER_PAGE = 8
+GAP = 6
+MAX_PAYLOAD_WORDS = 528
+READ_LATENCY = 4
+HEADER, LAST_HEADER, PAYLOAD, END = range(4)
+
+
+class ModelError(Exception):
+    pass
+
+
+class Entry:
+    def __init__(self, index):
+        self.index = index
+        self.chain = 0
+        self.open = True
+        self.in_flight = False
+
+
+class Sender:
+    def __init__(self, credits):
+        self.queue = collections.deque()
+        self.credits = credits
+        self.frame = None
+        self.index = self.gap_left = 0
+        self.measure = self.armed = False
+        self.ideal = self.busy = 0
+        self.sofs = self.r_rdys = self.sent = self.visible = 0
+        self.r_rdy = False
+        self.release_edges = collections.deque()
+
+    def idle(self):
+        return not self.queue and self.frame is None and self.gap_left == 0
+
+
+# ==============================================================================
+#  Model
+# ==============================================================================
+
+class Model:
+    def __init__(self, options, trigger, phases):
+        self.options = options
+        self.trigger = trigger
+        self.phases = collections.deque(phases)
+        self.senders = [Sender(options.sender_credits) for _ in range(2)]
+        self.fifo = [collections.deque(), collections.deque()]
+        self.pause, self.frame_entry, self.frame_pages = [0, 0], [None, None], [0, 0]
+        self.withheld, self.ends, self.releases = [0, 0], [0, 0], [0, 0]
+        self.end_last = self.lookup_last = self.release_last = 0
+        self.sequence_entry, self.entries, self.finals = {}, {}, []
+        self.free_entries = self.free_entries_seen = options.entries
+        self.closing_seen = self.segment_needed = False
+        self.free = PAGES
+        self.fill_used = self.host_pages = self.cut_pages = self.link_ops = 0
+        self.winners = collections.deque([None, None])
+        self.guard = self.segments = self.walk_next = 0
+        self.stage = [None, None, None]
+        self.dsc_req = self.walk = self.walk_request = self.walk_data = None
+        self.host_queue, self.jobs, self.returns = (collections.deque() for _ in range(3))
+        self.results = []
+
+    def line_step(self, k):
+        # FIFO write 2 line cycles on, seen after the first core edge and two flops
+        available = (k + 2) * LINE_UNITS // CORE_UNITS + 3
+        for p, s in enumerate(self.senders):
+            # R_RDY from the release count in the second line flop
+            if s.r_rdy:
+                s.credits += 1
+                s.r_rdys += 1
+            while s.release_edges and s.release_edges[0] <= k - 2:
+                s.release_edges.popleft()
+                s.visible += 1
+            s.r_rdy = s.sent < s.visible
+            s.sent += s.r_rdy
+
+            # Sender and its line-rate count
+            if s.frame is None and s.gap_left == 0 and s.queue and s.credits > 0:
+                if s.armed:
+                    s.measure, s.armed = True, False
+                    s.ideal = s.busy = 0
+                s.frame = s.queue.popleft()
+                s.index = 0
+                s.credits -= 1
+                s.sofs += 1
+            if s.measure and (s.frame is not None or s.gap_left or s.queue):
+                s.busy += 1
+
+            # Words into the line FIFO
+            if s.frame is None:
+                s.gap_left = max(0, s.gap_left - 1)
+                continue
+            payload = s.frame[0]
+            i = s.index
+            if 1 <= i <= 6:
+                self.fifo[p].append((available, LAST_HEADER if i == 6 else HEADER, s.frame))
+            elif 7 <= i < 7 + payload:
+                self.fifo[p].append((available, PAYLOAD, i - 7))
+            elif i == 8 + payload:
+                self.fifo[p].append((available, END, None))
+            s.index += 1
+            if s.index == 9 + payload:
+                s.ideal += (9 + payload + GAP) * s.measure
+                s.frame = None
+                s.gap_left = GAP
+
+    def release_need(self, withheld):
+        return FRAME_PAGES * (2 * CREDITS + 1 - withheld) - sum(self.frame_pages)
+
+    def eligible(self, entry):
+        return entry is not None and entry.open and not entry.in_flight and entry.chain > 0
+
+    def take_page(self, n, p):
+        if self.free == 0:
+            raise ModelError("cycle %d: port %d needs a page and none is free" % (n, p))
+        self.free -= 1
+        self.frame_pages[p] += 1
+        self.link_ops += 1 if self.fill_used < PAGES else 2
+        self.fill_used = min(PAGES, self.fill_used + 1)
+
+    def arbitrate(self, request, last):
+        if all(request):
+            return 1 - last
+        return request.index(True) if any(request) else None
+
+    def core_step(self, n):
+        withheld = sum(self.withheld)
+        need = self.release_need(withheld)
+        free_before, host_before = self.free, self.host_pages
+        queue_room = len(self.host_queue) < 2
+
+        # Line FIFO read side
+        lookup_request = [False, False]
+        end_request = [False, False]
+        for p in (0, 1):
+            q = self.fifo[p]
+            if not q or q[0][0] > n or n < self.pause[p]:
+                continue
+            kind = q[0][1]
+            if kind == HEADER:
+                q.popleft()
+            elif kind == PAYLOAD:
+                if q.popleft()[2] % WORDS_PER_PAGE == 0:
+                    self.take_page(n, p)
+            else:
+                (lookup_request if kind == LAST_HEADER else end_request)[p] = True
+
+        # Slot: cut write, frame end, descriptor start, lookup
+        cut_write = self.stage[2] is not None and self.stage[2][0] == "segment"
+        end_port = None if cut_write else self.arbitrate(end_request, self.end_last)
+        winner = self.winners[0]
+        start = None
+        if self.dsc_req is None and self.stage == [None] * 3 and end_port is None:
+            if self.finals:
+                start = ("final", self.finals.pop(0))
+            elif self.segment_needed and self.eligible(winner) and self.guard == 0:
+                start = ("segment", winner)
+        cut_busy = any(s is not None and s[0] == "segment" for s in self.stage)
+        lookup_port = None
+        if not cut_busy and start is None and end_port is None:
+            lookup_port = self.arbitrate(lookup_request, self.lookup_last)
+
+        # Lookup, allocating an entry for a first frame
+        if lookup_port is not None:
+            p = self.lookup_last = lookup_port
+            payload, sequence, last = self.fifo[p].popleft()[2]
+            entry = self.sequence_entry.get(sequence)
+            if entry is None:
+                if self.free_entries == 0:
+                    raise ModelError("cycle %d: a first frame of port %d finds the table full"
+                                     % (n, p))
+                index = min(set(range(self.options.entries)) - set(self.entries))
+                entry = self.entries[index] = self.sequence_entry[sequence] = Entry(index)
+                self.free_entries -= 1
+            entry.in_flight = True
+            self.frame_entry[p] = (entry, last)
+            self.pause[p] = n + 4
+
+        # Commit
+        if end_port is not None:
+            p = self.end_last = end_port
+            self.fifo[p].popleft()
+            entry, last = self.frame_entry[p]
+            entry.chain += self.frame_pages[p]
+            entry.in_flight = False
+            self.frame_pages[p] = 0
+            if last:
+                entry.open = False
+                self.finals.append(entry)
+                self.finals.sort(key=lambda e: e.index)
+            self.ends[p] += 1
+
+        # Credit release
+        page_ok = free_before >= need
+        entry_ok = not self.closing_seen or self.free_entries_seen >= 2 * CREDITS + 1 - withheld
+        want = [self.withheld[p] > 0 and page_ok and entry_ok for p in (0, 1)]
+        grant = self.arbitrate(want, self.release_last)
+        if grant is not None:
+            self.release_last = grant
+            self.releases[grant] += 1
+            self.senders[grant].release_edges.append((n + 2) * CORE_UNITS // LINE_UNITS + 1)
+        for p in (0, 1):
+            self.withheld[p] += (end_port == p) - (grant == p)
+
+        # Host queue, then the row read of a descriptor, cut in its write cycle
+        accepted_segment = False
+        if self.dsc_req is not None and queue_room:
+            kind, entry, pages, _ = self.dsc_req
+            self.host_queue.append(self.dsc_req[:3] + (n,))
+            self.dsc_req = None
+            self.cut_pages -= pages
+            self.host_pages += pages
+            if kind == "segment":
+                self.segments += 1
+                accepted_segment = True
+        if self.stage[2] is not None:
+            kind, entry = self.stage[2]
+            self.cut_pages += entry.chain
+            self.dsc_req = (kind, entry, entry.chain, n)
+            entry.chain = 0
+        self.stage = [start] + self.stage[:2]
+        if accepted_segment:
+            self.guard = 4
+        elif end_port is not None:
+            self.guard = self.options.cut_wait
+        elif self.guard:
+            self.guard -= 1
+
+        # Chain walk and descriptor stream
+        walk_cycles = self.options.walk_cycles
+        if (self.walk is None and self.host_queue and n >= self.walk_next
+                and self.host_queue[0][3] < n):
+            pages = self.host_queue[0][2]
+            self.walk = [pages, min(pages, 1), n + 3 + pages if pages <= 1 else None]
+            self.walk_request = n + 2 if pages > 1 else None
+        if self.walk_data == n:
+            self.walk_data = None
+            self.walk[1] += 1
+            if self.walk[1] < self.walk[0]:
+                self.walk_request = n if self.walk[1] % 8 else n + 3
+            else:
+                self.walk[2] = n + 2
+        if self.walk is not None and self.walk[2] == n:
+            kind, entry, pages, _ = self.host_queue.popleft()
+            if pages:
+                self.jobs.append([pages * READS_PER_PAGE, 0])
+            if kind == "final":
+                del self.entries[entry.index]
+                self.free_entries += 1
+            self.walk = None
+            self.walk_next = n + 2
+
+        # Link table, one access a cycle
+        returned = 0
+        if self.link_ops:
+            self.link_ops -= 1
+        elif self.returns and self.returns[0] <= n:
+            self.returns.popleft()
+            returned = 1
+        elif self.walk_request is not None and self.walk_request <= n:
+            self.walk_request = None
+            self.walk_data = n + walk_cycles
+
+        # Host reads, one 64-bit word a cycle
+        if self.jobs:
+            job = self.jobs[0]
+            job[1] += 1
+            if self.options.return_whole:
+                if job[1] == job[0]:
+                    self.returns.extend([n + READ_LATENCY + 3] * (job[0] // READS_PER_PAGE))
+            elif job[1] % READS_PER_PAGE == 0:
+                self.returns.append(n + READ_LATENCY + 3)
+            if job[1] == job[0]:
+                self.jobs.popleft()
+        self.free += returned
+        self.host_pages -= returned
+
+        # Registered for the next cycle
+        trigger_need = need if self.trigger == "current" else self.release_need(0)
+        self.segment_needed = free_before + host_before < trigger_need
+        self.winners.append(max((e for e in self.entries.values() if self.eligible(e)),
+                                key=lambda e: (e.chain, -e.index), default=None))
+        self.winners.popleft()
+        self.free_entries_seen = self.free_entries
+        self.closing_seen = any(not e.open for e in self.entries.values())
+        self.check(n)
+
+    def check(self, n):
+        held = (self.free + sum(self.frame_pages) + self.cut_pages + self.host_pages
+                + sum(e.chain for e in self.entries.values()))
+        if held != PAGES:
+            raise ModelError("cycle %d: %d pages counted, not %d" % (n, held, PAGES))
+        for p, s in enumerate(self.senders):
+            parts = (s.credits, s.sofs - self.ends[p], self.withheld[p],
+                     self.releases[p] - s.r_rdys)
+            if sum(parts) != CREDITS:
+                raise ModelError("cycle %d: port %d holds %d credits (sender %d, in flight %d, "
+                                 "withheld %d, R_RDY on its way %d), not %d"
+                                 % ((n, p, sum(parts)) + parts + (CREDITS,)))
+
+    def next_phase(self):
+        frames = self.phases.popleft()
+        for p, s in enumerate(self.senders):
+            s.queue.extend(frames[p])
+            s.measure, s.armed = False, bool(frames[p])
+
+    def run(self, limit):
+        count = len(self.phases)
+        self.next_phase()
+        line_edge = 0
+        for n in range(limit):
+            while line_edge * LINE_UNITS <= n * CORE_UNITS:
+                self.line_step(line_edge)
+                line_edge += 1
+            self.core_step(n)
+            if len(self.results) < count and all(s.idle() for s in self.senders):
+                self.results.append(([s.ideal * s.measure for s in self.senders],
+                                     [s.busy * s.measure for s in self.senders]))
+                if self.phases:
+                    self.next_phase()
+            if (len(self.results) == count and self.free == PAGES and not self.entries
+                    and all(s.idle() and s.credits == CREDITS for s in self.senders)):
+                return n
+        raise ModelError("not drained after %d core cycles" % limit)
+
+
+# ==============================================================================
+#  Workloads and table
+# ==============================================================================
+
+def sequences(count, length, payload, first):
+    return [(payload, first + s, i == length - 1) for s in range(count) for i in range(length)]
+
+
+def simulate(options, trigger, phases):
+    model = Model(options, trigger, phases)
+    model.run(5000000)
+    return model.results, model.segments
+
+
+def rate(results):
+    return 100 * sum(sum(r[0]) for r in results) // sum(sum(r[1]) for r in results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="FCRX line-rate cycle model")
+    parser.add_argument("--trigger", choices=("current", "all-credits", "both"), default="both")
+    parser.add_argument("--lengths", default="1,2,4,6,8,16")
+    parser.add_argument("--entries", type=int, default=42)
+    parser.add_argument("--sender-credits", type=int, default=CREDITS,
+                        help="credits each sender starts with (the core counts 3)")
+    parser.add_argument("--walk-cycles", type=int, default=3,
+                        help="core cycles from a link read to the next")
+    parser.add_argument("--cut-wait", type=int, default=2,
+                        help="cycles with no cut after a frame end")
+    parser.add_argument("--return-whole", action="store_true",
+                        help="host returns a descriptor's pages once all are read")
+    parser.add_argument("--output")
+    options = parser.parse_args()
+
+    lengths = [int(x) for x in options.lengths.split(",")]
+    triggers = ("current", "all-credits") if options.trigger == "both" else (options.trigger,)
+    began = time.time()
+    lines = []
+
+    def emit(*texts):
+        lines.extend(texts or [""])
+        print("\n".join(texts), flush=True)
+
+    emit("FCRX line-rate cycle model: %d entries, walk %d cycles a page, cut wait %d, "
+         "pages returned %s" % (options.entries, options.walk_cycles, options.cut_wait,
+                               "after the whole descriptor" if options.return_whole else "as read"))
+    status = 0
+    try:
+        emit("", "Workload run, both ports: 160 single minimum frames each, then 2",
+             "sequences of 4 maximum frames each", "",
+             "%-12s  %6s  %8s  %8s  %9s" % ("Trigger", "All", "Minimum", "Maximum", "Segments"))
+        for trigger in triggers:
+            minimum = [sequences(160, 1, 0, 1000 * p) for p in (0, 1)]
+            maximum = [sequences(2, 4, MAX_PAYLOAD_WORDS, 1000 * p + 500) for p in (0, 1)]
+            results, segments = simulate(options, trigger, [minimum, maximum])
+            emit("%-12s  %5d%%  %7d%%  %7d%%  %9d" % (trigger, rate(results), rate(results[:1]),
+                                                     rate(results[1:]), segments))
+        emit("", "Line rate (%) by frames a sequence, sequences back to back, 192 minimum",
+             "or 48 maximum frames a port", "",
+             "%-12s  %-7s  %-5s" % ("Trigger", "Frames", "Ports")
+             + "".join("%6d" % length for length in lengths))
+        for trigger in triggers:
+            for payload, name, frames in ((0, "minimum", 192), (MAX_PAYLOAD_WORDS, "maximum", 48)):
+                for ports in (1, 2):
+                    row = []
+                    for length in lengths:
+                        phase = [sequences(frames // length, length, payload, 1000 * p)
+                                 if p < ports else [] for p in (0, 1)]
+                        row.append(rate(simulate(options, trigger, [phase])[0]))
+                    emit("%-12s  %-7s  %-5d" % (trigger, name, ports)
+                         + "".join("%6d" % r for r in row))
+        emit("", "PASS: pages and credits counted in every cycle, every run drained")
+    except ModelError as error:
+        emit("FAIL: " + str(error))
+        status = 1
+    emit("run time %.0f s" % (time.time() - began))
+    if options.output:
+        with open(options.output, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
