@@ -2,10 +2,12 @@
 #  trunk_report.tcl : layer, width and spacing of clock trunk segments
 # ------------------------------------------------------------------------------
 #
-#  TRUNK_DEF=routed.def TRUNK_REPORT=trunks.rpt \
+#  TRUNK_DEF=routed.def TRUNK_REPORT=trunks.rpt [TRUNK_GRADE=build/grade] \
 #    openroad -no_init -exit scripts/trunk_report.tcl
 #
-# Exits 1 when a segment breaks the trunk rule and 2 when it cannot run.
+# Exits 1 when a segment breaks the trunk rule and 2 when it cannot run. The
+# spacing rule is the technology's spacing table at the trunk width; the
+# grade's clock_ndr.tcl, when TRUNK_GRADE names its folder, is only printed.
 
 set trunk_layers  {Metal4 Metal5}
 set width_factor  2.0
@@ -193,30 +195,215 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 
 # ------------------------------------------------------------------------------
-#  Spacing
+#  Spacing rule
 # ------------------------------------------------------------------------------
 
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    set min_space([$layer getName]) [$layer getSpacing]
+# The table getters of the database return through vector arguments that Tcl
+# cannot pass, so the tables are read back from a technology LEF written by
+# the database, and every entry is then compared with the database's lookup.
+proc spacing_tables {tech} {
+  global dbu
+  set channel [file tempfile path]
+  close $channel
+  set failed [catch {odb::write_tech_lef $tech $path} message]
+  if {!$failed} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+  }
+  file delete $path
+  if {$failed} {
+    error "cannot write the technology: $message"
+  }
+
+  set tables [dict create]
+  set layer  ""
+  set tokens ""
+  foreach line [split $text "\n"] {
+    if {$tokens eq "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$tokens eq "" && [regexp {^\s*SPACINGTABLE\M(.*)$} $line -> rest]} {
+      set tokens "$rest "
+    } elseif {$tokens ne ""} {
+      append tokens "$line "
+    }
+    if {$tokens eq "" || [string first ";" $tokens] < 0} {
+      continue
+    }
+    set words [string map {";" " "} $tokens]
+    set tokens ""
+    if {[lindex $words 0] ne "PARALLELRUNLENGTH"} {
+      continue
+    }
+    set at 1
+    set lengths {}
+    while {$at < [llength $words] && [lindex $words $at] ne "WIDTH"} {
+      lappend lengths [lindex $words $at]
+      incr at
+    }
+    set widths {}
+    set rows {}
+    while {$at < [llength $words]} {
+      set row [lrange $words [expr {$at + 1}] [expr {$at + [llength $lengths] + 1}]]
+      if {[lindex $words $at] ne "WIDTH" || [llength $row] != [llength $lengths] + 1} {
+        error "spacing table of $layer: cannot read \"[lrange $words $at end]\""
+      }
+      lappend widths [lindex $row 0]
+      lappend rows [lrange $row 1 end]
+      incr at [expr {[llength $lengths] + 2}]
+    }
+    if {![llength $lengths] || ![llength $rows]} {
+      error "spacing table of $layer has no run lengths or no width rows"
+    }
+    foreach value [concat $lengths $widths {*}$rows] {
+      if {![string is double -strict $value]} {
+        error "spacing table of $layer: \"$value\" is not a number"
+      }
+    }
+    dict set tables $layer [dict create \
+      lengths [lmap value $lengths {expr {round($value * $dbu)}}] \
+      widths  [lmap value $widths {expr {round($value * $dbu)}}] \
+      rows    [lmap row $rows {lmap value $row {expr {round($value * $dbu)}}}]]
+  }
+
+  dict for {layer table} $tables {
+    set tech_layer [$tech findLayer $layer]
+    if {![$tech_layer hasV55SpacingRules]} {
+      error "$layer has a parallel-run spacing table in the written LEF but none in the database"
+    }
+    foreach width [dict get $table widths] row [dict get $table rows] {
+      foreach length [dict get $table lengths] value $row {
+        set lookup [$tech_layer findV55Spacing [expr {$width + 1}] [expr {$length + 1}]]
+        if {$lookup != $value} {
+          error "spacing table of $layer reads $value at width $width and run $length, the database $lookup"
+        }
+      }
+    }
+  }
+  return $tables
+}
+
+# Spacing held by a trunk on a layer, as run length and spacing pairs. Both
+# lookups take the row or column whose index is below the value, as the
+# database's lookup does, so a run of exactly 1.00 um still takes 0.21 um.
+proc trunk_rule {table width} {
+  global space_factor
+  set row [lindex [dict get $table rows] 0]
+  foreach row_width [dict get $table widths] values [dict get $table rows] {
+    if {$row_width < $width} {
+      set row $values
+    }
+  }
+  set rule {}
+  foreach length [dict get $table lengths] value $row {
+    lappend rule [list $length [expr {round($space_factor * $value)}]]
+  }
+  return $rule
+}
+
+# Runs of the rule joined where the spacing held does not change
+proc rule_bands {rule} {
+  set bands {}
+  foreach step $rule {
+    if {![llength $bands] || [lindex $bands end 1] != [lindex $step 1]} {
+      lappend bands $step
+    }
+  }
+  return $bands
+}
+
+proc band_of {bands run} {
+  set band 0
+  for {set index 1} {$index < [llength $bands]} {incr index} {
+    if {[lindex $bands $index 0] < $run} {
+      set band $index
+    }
+  }
+  return $band
+}
+
+proc band_name {bands band} {
+  set from [lindex $bands $band 0]
+  if {$band + 1 < [llength $bands]} {
+    set to [lindex $bands [expr {$band + 1}] 0]
+    if {$band == 0} {
+      return [format "run up to %.2f um" [um $to]]
+    }
+    return [format "run %.2f to %.2f um" [um $from] [um $to]]
+  }
+  if {$band == 0} {
+    return "any run"
+  }
+  return [format "run over %.2f um" [um $from]]
+}
+
+if {[catch {set tables [spacing_tables $tech]} message]} {
+  give_up "cannot read the spacing tables: $message"
+}
+
+foreach record $records {
+  set seg_layers([lindex $record 2 0]) 1
+}
+foreach layer [lsort -unique [concat $trunk_layers [array names seg_layers]]] {
+  if {![dict exists $tables $layer]} {
+    give_up "no parallel-run spacing table for $layer in the technology"
+  }
+  set trunk_width($layer) [expr {round($width_factor * [[$tech findLayer $layer] getWidth])}]
+  set bands($layer) [rule_bands [trunk_rule [dict get $tables $layer] $trunk_width($layer)]]
+  set widest($layer) [tcl::mathfunc::max {*}[lmap band $bands($layer) {lindex $band 1}]]
+}
+
+# Rule that the grade wrote and the rule that the layout carries, printed
+# beside the table's rule and not used for the verdict
+set grade_rule {}
+if {[info exists ::env(TRUNK_GRADE)]} {
+  set grade_file $::env(TRUNK_GRADE)/clock_ndr.tcl
+  if {[catch {
+    set channel [open $grade_file r]
+    set text [read $channel]
+    close $channel
+  } message]} {
+    give_up "cannot read the grade's trunk rule: $message"
+  }
+  if {![regexp -line {^\s*create_ndr\M.*$} $text command]
+      || ![regexp -- {-width\s+\{([^\}]*)\}} $command -> grade_widths]
+      || ![regexp -- {-spacing\s+\{([^\}]*)\}} $command -> grade_spacings]} {
+    give_up "no create_ndr with -width and -spacing lists in $grade_file"
+  }
+  foreach layer $trunk_layers {
+    if {![dict exists $grade_widths $layer] || ![dict exists $grade_spacings $layer]} {
+      give_up "no $layer width or spacing in $grade_file"
+    }
+    dict set grade_rule $layer [list [dict get $grade_widths $layer] [dict get $grade_spacings $layer]]
   }
 }
+set layout_rule {}
+set ndr [$block findNonDefaultRule clock_trunk]
+if {$ndr ne "NULL"} {
+  foreach layer $trunk_layers {
+    set layer_rule [$ndr getLayerRule [$tech findLayer $layer]]
+    if {$layer_rule ne "NULL"} {
+      dict set layout_rule $layer [list [um [$layer_rule getWidth]] [um [$layer_rule getSpacing]]]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Spacing
+# ------------------------------------------------------------------------------
 
 set bin   [expr {round($bin_size * $dbu)}]
 set reach [expr {round($space_reach * $dbu)}]
 
 # Segment boxes in bins of their layer
+set close_pairs {}
 set index 0
 foreach record $records {
   lassign $record net_name owner box
   lassign $box layer llx lly urx ury
-  if {![info exists min_space($layer)] || $min_space($layer) <= 0} {
-    give_up "no minimum spacing for $layer in the technology"
-  }
   set seg_owner($index) $owner
+  set seg_layer($index) $layer
   set seg_box($index)   [list $llx $lly $urx $ury]
-  set nearest($index)   ""
-  set seg_layers($layer) 1
   for {set bx [expr {$llx / $bin}]} {$bx <= $urx / $bin} {incr bx} {
     for {set by [expr {$lly / $bin}]} {$by <= $ury / $bin} {incr by} {
       lappend bins($layer,$bx,$by) $index
@@ -226,21 +413,42 @@ foreach record $records {
   incr index
 }
 
-# Keep the nearest shape of another net for every segment within reach
+# A pair of segment and other shape is judged at once when it lies as far as
+# the widest spacing of the layer or farther. A closer pair is kept, and its
+# run is joined later with the runs of the other pieces of both nets that lie
+# as close on the same side and edge, as one polygon beside another would be.
+proc judge {index distance run place label} {
+  global seg_layer bands worst band_min
+  set layer $seg_layer($index)
+  set band [band_of $bands($layer) $run]
+  set need [lindex $bands($layer) $band 1]
+  set margin [expr {$distance - $need}]
+  if {![info exists worst($index)] || $margin < [lindex $worst($index) 0]} {
+    set worst($index) [list $margin $distance $run $need $place $label]
+  }
+  if {![info exists band_min($index,$band)] || $distance < $band_min($index,$band)} {
+    set band_min($index,$band) $distance
+  }
+  return [list $margin $distance $run $need $place $label]
+}
+
 proc measure {layer owner llx lly urx ury kind name} {
-  global seg_layers bins bin reach seg_owner seg_box nearest neighbour
+  global seg_layers bins bin reach seg_owner seg_box widest close_pairs joins
   if {![info exists seg_layers($layer)]} {
     return
   }
+  set other [expr {$owner >= 0 ? $owner : "$kind $name"}]
+  set seen {}
   for {set bx [expr {($llx - $reach) / $bin}]} {$bx <= ($urx + $reach) / $bin} {incr bx} {
     for {set by [expr {($lly - $reach) / $bin}]} {$by <= ($ury + $reach) / $bin} {incr by} {
       if {![info exists bins($layer,$bx,$by)]} {
         continue
       }
       foreach index $bins($layer,$bx,$by) {
-        if {$seg_owner($index) == $owner} {
+        if {$seg_owner($index) == $owner || [dict exists $seen $index]} {
           continue
         }
+        dict set seen $index 1
         lassign $seg_box($index) seg_llx seg_lly seg_urx seg_ury
         set dx [expr {max(0, $llx - $seg_urx, $seg_llx - $urx)}]
         set dy [expr {max(0, $lly - $seg_ury, $seg_lly - $ury)}]
@@ -248,15 +456,46 @@ proc measure {layer owner llx lly urx ury kind name} {
           continue
         }
         set distance [expr {hypot($dx, $dy)}]
-        if {$distance <= $reach && ($nearest($index) eq "" || $distance < $nearest($index))} {
-          set nearest($index) $distance
-          set neighbour($index) "$kind $name"
+        if {$distance > $reach} {
+          continue
+        }
+
+        # Middle of the gap, and the run along the facing edges
+        set x [expr {$llx >= $seg_urx ? ($seg_urx + $llx) / 2.0
+          : $urx <= $seg_llx ? ($urx + $seg_llx) / 2.0
+          : (max($llx, $seg_llx) + min($urx, $seg_urx)) / 2.0}]
+        set y [expr {$lly >= $seg_ury ? ($seg_ury + $lly) / 2.0
+          : $ury <= $seg_lly ? ($ury + $seg_lly) / 2.0
+          : (max($lly, $seg_lly) + min($ury, $seg_ury)) / 2.0}]
+        set join ""
+        set low  0
+        set high 0
+        if {$dx > 0 && $dy == 0} {
+          set low  [expr {max($lly, $seg_lly)}]
+          set high [expr {min($ury, $seg_ury)}]
+          set join [list $seg_owner($index) $layer \
+            {*}[expr {$llx >= $seg_urx ? [list east $seg_urx] : [list west $seg_llx]}] $other]
+        } elseif {$dy > 0 && $dx == 0} {
+          set low  [expr {max($llx, $seg_llx)}]
+          set high [expr {min($urx, $seg_urx)}]
+          set join [list $seg_owner($index) $layer \
+            {*}[expr {$lly >= $seg_ury ? [list north $seg_ury] : [list south $seg_lly]}] $other]
+        }
+        set run [expr {$high - $low}]
+
+        if {$distance >= $widest($layer)} {
+          judge $index $distance $run [list $x $y] "$kind $name"
+          continue
+        }
+        set pair [llength $close_pairs]
+        lappend close_pairs [list $index $distance $run $low $high [list $x $y] "$kind $name" $other]
+        if {$join ne ""} {
+          lappend joins($join) $pair
         }
       }
     }
   }
 }
-
 # Metal boxes of a via around its origin, by layer
 proc via_boxes {via} {
   global via_cache
@@ -465,27 +704,90 @@ if {[catch {
 }
 
 # ------------------------------------------------------------------------------
+#  Parallel runs
+# ------------------------------------------------------------------------------
+
+# Close pairs on one edge of a trunk net and one other net are joined where
+# their runs touch or overlap
+foreach join [array names joins] {
+  set order [lsort -integer -index 1 [lmap pair $joins($join) {list $pair [lindex $close_pairs $pair 3]}]]
+  set group {}
+  foreach item $order {
+    set pair [lindex $item 0]
+    lassign [lrange [lindex $close_pairs $pair] 3 4] low high
+    if {[llength $group] && $low <= $group_high} {
+      lappend group $pair
+      set group_high [expr {max($group_high, $high)}]
+      continue
+    }
+    foreach member $group {
+      set joined($member) [expr {$group_high - $group_low}]
+    }
+    set group      [list $pair]
+    set group_low  $low
+    set group_high $high
+  }
+  foreach member $group {
+    set joined($member) [expr {$group_high - $group_low}]
+  }
+}
+
+set misses [dict create]
+set pair 0
+foreach item $close_pairs {
+  lassign $item index distance run low high place label other
+  if {[info exists joined($pair)]} {
+    set run $joined($pair)
+  }
+  set verdict [judge $index $distance $run $place $label]
+  if {[lindex $verdict 0] < 0} {
+    set key [list $index $other]
+    if {![dict exists $misses $key] || [lindex $verdict 0] < [lindex [dict get $misses $key] 0]} {
+      dict set misses $key $verdict
+    }
+  }
+  incr pair
+}
+
+# ------------------------------------------------------------------------------
 #  Report
 # ------------------------------------------------------------------------------
+
+proc rule_text {layer} {
+  global bands
+  set parts {}
+  for {set band 0} {$band < [llength $bands($layer)]} {incr band} {
+    lappend parts [format "%.3f um for %s" [um [lindex $bands($layer) $band 1]] [band_name $bands($layer) $band]]
+  }
+  return [join $parts ", "]
+}
+
+proc miss_text {net_name layer verdict} {
+  lassign $verdict margin distance run need place label
+  format "%s %s %.3f um over a %.2f um run, under %.3f um, at (%.2f, %.2f) beside %s" \
+    $net_name $layer [um $distance] [um $run] [um $need] [um [lindex $place 0]] [um [lindex $place 1]] $label
+}
 
 set report [open $::env(TRUNK_REPORT) w]
 puts $report "# Clock trunk segments of $::env(TRUNK_DEF)"
 puts $report "# Written by scripts/trunk_report.tcl"
 puts $report "#"
-puts $report [format "# Spacing is the distance to the nearest shape of another net on the same layer within %.2f um:" \
+puts $report [format "# Spacing is measured to every shape of another net on the same layer within %.2f um:" \
   $space_reach]
 puts $report "# wires, vias and patches, supply straps and via stacks, ports, cell and macro pins and obstructions."
-puts $report [format "# Trunk, covered and failing pieces must keep %.1f times the minimum spacing of their layer." \
+puts $report [format "# Trunk, covered and failing pieces must keep %.1f times the LEF spacing table's value for the" \
   $space_factor]
-puts $report "# Pin access pieces are measured and listed as exempt."
-set minimums {}
-foreach layer [lsort [array names seg_layers]] {
-  lappend minimums [format "%s %.3f um" $layer [um $min_space($layer)]]
+puts $report [format "# trunk width (%.1f times the layer width) and the parallel run of the two shapes. The run is the" \
+  $width_factor]
+puts $report "# overlap of their facing edges, joined over the pieces of both nets that lie closer than the"
+puts $report "# layer's widest spacing on the same edge. Pin access pieces are measured and listed as exempt."
+foreach layer [lsort [array names bands]] {
+  puts $report [format "# %-7s %.3f um wide: %s" $layer [um $trunk_width($layer)] [rule_text $layer]]
 }
-puts $report "# Minimum spacing from the technology: [join $minimums {, }]"
+puts $report "# Each segment is listed with the shape that comes nearest to its spacing."
 puts $report "#"
-puts $report [format "# %-38s %-7s %8s %9s %10s %10s  %-10s %8s  %-10s %s" \
-  net layer width_um length_um x_um y_um class space_um spacing neighbour]
+puts $report [format "# %-38s %-7s %8s %9s %10s %10s  %-10s %8s %8s %8s  %-10s %s" \
+  net layer width_um length_um x_um y_um class space_um run_um need_um spacing neighbour]
 
 set space_failures 0
 set worst_fault    ""
@@ -494,51 +796,64 @@ set index 0
 foreach record $records {
   lassign $record net_name owner box width length class
   set layer [lindex $box 0]
-  set limit [expr {$space_factor * $min_space($layer)}]
   set group [expr {$class eq "access" ? "exempt" : "held"}]
-  if {$nearest($index) eq ""} {
-    set figure [format ">%.3f" $space_reach]
-    set near   "-"
-    set under  0
+  if {[info exists worst($index)]} {
+    lassign $worst($index) margin distance run need place label
+    set figures [format "%8.3f %8.2f %8.3f" [um $distance] [um $run] [um $need]]
+    set under [expr {$margin < 0}]
   } else {
-    set figure [format "%.3f" [um $nearest($index)]]
-    set near   $neighbour($index)
-    set under  [expr {$nearest($index) < $limit}]
-    if {![dict exists $space_totals $group $layer smallest]
-        || $nearest($index) < [dict get $space_totals $group $layer smallest]} {
-      dict set space_totals $group $layer smallest $nearest($index)
-    }
+    set label  "-"
+    set figures [format "%8s %8s %8s" [format ">%.3f" $space_reach] - -]
+    set under 0
   }
-  dict set space_totals $group $layer limit $limit
-  foreach key {count length} {
-    if {![dict exists $space_totals $group $layer $key]} {
-      dict set space_totals $group $layer $key 0
+  for {set band 0} {$band < [llength $bands($layer)]} {incr band} {
+    foreach key {count smallest} {
+      if {![dict exists $space_totals $group $layer $band $key]} {
+        dict set space_totals $group $layer $band $key [expr {$key eq "count" ? 0 : ""}]
+      }
+    }
+    if {![info exists band_min($index,$band)]} {
+      continue
+    }
+    set smallest [dict get $space_totals $group $layer $band smallest]
+    if {$smallest eq "" || $band_min($index,$band) < $smallest} {
+      dict set space_totals $group $layer $band smallest $band_min($index,$band)
+    }
+    if {$band_min($index,$band) < [lindex $bands($layer) $band 1]} {
+      dict set space_totals $group $layer $band count \
+        [expr {[dict get $space_totals $group $layer $band count] + 1}]
     }
   }
   if {$class eq "access"} {
     set verdict exempt
   } elseif {$under} {
     set verdict FAIL_space
+    incr space_failures
+    if {$worst_fault eq "" || $margin < [lindex $worst_fault 0]} {
+      set worst_fault [list $margin [miss_text $net_name $layer $worst($index)]]
+    }
   } else {
     set verdict pass
   }
-  if {$under} {
-    dict set space_totals $group $layer count [expr {[dict get $space_totals $group $layer count] + 1}]
-    dict set space_totals $group $layer length [expr {[dict get $space_totals $group $layer length] + $length}]
-  }
-  if {$verdict eq "FAIL_space"} {
-    incr space_failures
-    set kind [lindex $near 0]
-    dict set space_totals kinds $layer $kind [expr {[dict exists $space_totals kinds $layer $kind]
-      ? [dict get $space_totals kinds $layer $kind] + 1 : 1}]
-    if {$worst_fault eq "" || $nearest($index) < [lindex $worst_fault 0]} {
-      set worst_fault [list $nearest($index) [format "%s %s %s um from %s at (%.2f, %.2f)" \
-        $net_name $layer $figure $near [um [lindex $box 1]] [um [lindex $box 2]]]]
-    }
-  }
-  puts $report [format "%-40s %-7s %8.3f %9.2f %10.2f %10.2f  %-10s %8s  %-10s %s" $net_name $layer \
-    $width $length [um [lindex $box 1]] [um [lindex $box 2]] $class $figure $verdict $near]
+  puts $report [format "%-40s %-7s %8.3f %9.2f %10.2f %10.2f  %-10s %s  %-10s %s" $net_name $layer \
+    $width $length [um [lindex $box 1]] [um [lindex $box 2]] $class $figures $verdict $label]
   incr index
+}
+
+# Misses of held pieces, one for each segment and other net, by layer and spacing
+set miss_lines {}
+dict for {key verdict} $misses {
+  lassign $key index other
+  lassign [lindex $records $index] net_name owner box width length class
+  if {$class ne "access"} {
+    lappend miss_lines [list [lindex $box 0] [lindex $verdict 1] [miss_text $net_name [lindex $box 0] $verdict]]
+  }
+}
+set miss_lines [lsort -index 0 [lsort -real -index 1 $miss_lines]]
+puts $report "#"
+puts $report "# Misses of trunk, covered and failing pieces: [llength $miss_lines]"
+foreach line $miss_lines {
+  puts $report "miss [lindex $line 2]"
 }
 close $report
 
@@ -553,30 +868,53 @@ dict for {class layers} $totals {
   }
 }
 
-puts [format "spacing: nearest other net within %.2f um, %.1f times the minimum spacing of the layer" \
-  $space_reach $space_factor]
+puts [format "rule: %.1f times the LEF spacing table at the trunk width, by parallel run" $space_factor]
+foreach layer $trunk_layers {
+  puts [format "  %-11s %-7s %.3f um wide  %s" table $layer [um $trunk_width($layer)] [rule_text $layer]]
+}
+foreach layer $trunk_layers {
+  if {![info exists ::env(TRUNK_GRADE)]} {
+    puts [format "  %-11s %-7s not given (TRUNK_GRADE unset), not compared" grade $layer]
+    continue
+  }
+  lassign [dict get $grade_rule $layer] width spacing
+  set note [expr {round($spacing * $dbu) < $widest($layer)
+    ? [format ", under the table's %.3f um" [um $widest($layer)]] : ""}]
+  puts [format "  %-11s %-7s %.3f um wide  %.3f um for any run%s, from %s" \
+    grade $layer $width $spacing $note $grade_file]
+}
+foreach layer $trunk_layers {
+  if {![dict exists $layout_rule $layer]} {
+    puts [format "  %-11s %-7s no clock_trunk rule in the layout" layout $layer]
+    continue
+  }
+  lassign [dict get $layout_rule $layer] width spacing
+  puts [format "  %-11s %-7s %.3f um wide  %.3f um for any run, rule clock_trunk of the layout" \
+    layout $layer $width $spacing]
+}
+
+puts [format "spacing: other nets within %.2f um, against the rule of the run" $space_reach]
 foreach group {held exempt} {
   if {![dict exists $space_totals $group]} {
     continue
   }
   foreach layer [lsort [dict keys [dict get $space_totals $group]]] {
-    set figures [dict get $space_totals $group $layer]
-    if {[dict exists $figures smallest]} {
-      set smallest [format "%.3f" [um [dict get $figures smallest]]]
-    } else {
-      set smallest [format ">%.3f" $space_reach]
+    for {set band 0} {$band < [llength $bands($layer)]} {incr band} {
+      set figures [dict get $space_totals $group $layer $band]
+      set smallest [dict get $figures smallest]
+      if {$smallest eq ""} {
+        set smallest [format ">%.3f" $space_reach]
+      } else {
+        set smallest [format "%.3f" [um $smallest]]
+      }
+      puts [format "  %-11s %-7s %-20s %5d under %.3f um, smallest %s um" \
+        [expr {$group eq "held" ? "spacing" : "exempt"}] $layer [band_name $bands($layer) $band] \
+        [dict get $figures count] [um [lindex $bands($layer) $band 1]] $smallest]
     }
-    puts [format "  %-11s %-7s %5d under %.3f um %10.1f um, smallest %s um" \
-      [expr {$group eq "held" ? "spacing" : "exempt"}] $layer [dict get $figures count] \
-      [um [dict get $figures limit]] [dict get $figures length] $smallest]
   }
 }
-if {[dict exists $space_totals kinds]} {
-  dict for {layer kinds} [dict get $space_totals kinds] {
-    dict for {kind count} $kinds {
-      puts [format "  %-11s %-7s %5d beside %s" miss $layer $count $kind]
-    }
-  }
+foreach line $miss_lines {
+  puts "  miss        [lindex $line 2]"
 }
 
 set status 0
@@ -591,9 +929,9 @@ if {$failures} {
   puts "pass  every trunk segment on [join $trunk_layers { or }] at $width_factor times the width or more, pin access and covered tapers aside"
 }
 if {$space_failures} {
-  puts "FAIL  $space_failures segments under $space_factor times the minimum spacing to another net, the closest [lindex $worst_fault 1]"
+  puts "FAIL  $space_failures segments under $space_factor times the table's spacing for their run, the worst [lindex $worst_fault 1]"
   set status 1
 } else {
-  puts "pass  every trunk segment $space_factor times the minimum spacing or more from other nets, pin access aside"
+  puts "pass  every trunk segment at $space_factor times the table's spacing for its run or more from other nets, pin access aside"
 }
 exit $status

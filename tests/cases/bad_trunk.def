@@ -41,7 +41,7 @@ PINS 3 ;
         + LAYER Metal3 ( -100 -100 ) ( 100 100 )
         + PLACED ( 100 52500 ) N ;
 END PINS
-NETS 8 ;
+NETS 10 ;
     - core_clk ( PIN core_clk ) ( core_root A ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED Metal5 ( 10000 160020 ) ( 19920 * ) ;
@@ -55,9 +55,18 @@ NETS 8 ;
       + ROUTED Metal4 ( 10080 10000 ) ( * 50000 ) ;
     - apb_trunk ( apb_root X ) ( apb_branch A ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
-      + ROUTED Metal5 ( 30000 60060 ) ( 200000 * ) ;
+      + ROUTED Metal5 ( 30000 60060 ) ( 200000 * )
+      NEW Metal4 ( 120000 90000 ) ( * 60060 ) Via4_YX
+      NEW Metal4 ( 150000 95000 ) ( * 60060 ) Via4_YX ;
     - spare_q ( spare_flop Q ) + USE SIGNAL
       + ROUTED Metal5 ( 60000 60660 ) ( 180000 * ) ;
+# The branch at x 120 um runs 0.45 um from spare_d over 5 um and must fail;
+# the branch at x 150 um ends 0.45 um beside the end of spare_scd, over a
+# 0.5 um run, and must pass
+    - spare_d ( spare_flop D ) + USE SIGNAL
+      + ROUTED Metal4 ( 120750 75100 ) ( * 79900 ) ;
+    - spare_scd ( spare_flop SCD ) + USE SIGNAL
+      + ROUTED Metal4 ( 150750 94800 ) ( * 109900 ) ;
     - apb_leaf ( apb_branch X ) ( apb_flop CLK ) + USE CLOCK
       + ROUTED Metal2 ( 210000 52500 ) ( 300500 * ) ;
 END NETS
