@@ -544,13 +544,14 @@ clock-report-bad: $(GRADE_DIR)/done
 	  else echo "clock report gave $$status on the skewed layout"; exit 1; fi
 
 trunk-report: $(FINISH_DIR)/6_final.odb
-	TRUNK_DEF=$(FINISH_DIR)/6_final.def TRUNK_REPORT=$(FINISH_DIR)/clock_trunks.rpt \
+	TRUNK_DEF=$(FINISH_DIR)/6_final.def TRUNK_REPORT=$(FINISH_DIR)/clock_trunks.rpt TRUNK_GRADE=$(GRADE_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/trunk_report.tcl > $(FINISH_DIR)/trunk_report.log 2>&1; \
 	  status=$$?; sed -n '/^trunk_report:/,$$p' $(FINISH_DIR)/trunk_report.log; \
 	  grep '^ERROR' $(FINISH_DIR)/trunk_report.log; exit $$status
 
-# A trunk of the test layout runs on Metal3, another at single width, and a
-# third 0.30 um from a signal wire
+# A trunk of the test layout runs on Metal3, another at single width, a third
+# 0.30 um from a signal wire, and a Metal4 branch 0.45 um from a signal wire
+# over 5 um; a second branch 0.45 um beside a wire end over 0.5 um must pass
 trunk-report-bad:
 	@mkdir -p $(BUILD)
 	@TRUNK_DEF=tests/cases/bad_trunk.def TRUNK_REPORT=$(BUILD)/clock_trunks_bad.rpt \
