@@ -319,6 +319,20 @@ bench-probes-bad:
 	  else echo "$$run did not refuse $${args#* }"; status=1; fi; \
 	done; exit $$status
 
+# The bench and probes of this commit on the RTL before the ready queue of
+# four pages (run 010), with the probe of its buffer manager
+OLD_RTL_COMMIT ?= c8a47ca
+OLD_RTL_DIR    := $(BUILD)/old_rtl
+
+bench-old-arbiter:
+	@rm -rf $(OLD_RTL_DIR) && mkdir -p $(OLD_RTL_DIR)
+	git archive $(OLD_RTL_COMMIT) rtl | tar -x -C $(OLD_RTL_DIR)
+	$(MAKE) --no-print-directory bench-sim BUILD=$(OLD_RTL_DIR) \
+	  RTL_FILES="$(RTL_FILES:rtl/%=$(OLD_RTL_DIR)/rtl/%)" \
+	  BENCH_PROBES="$(BENCH_PROBES) tests/cases/old_page_arbiter_probe.sv"
+
+.PHONY: bench-old-arbiter
+
 # ------------------------------------------------------------------------------
 #  CI: the flow through placement and its checks
 # ------------------------------------------------------------------------------
