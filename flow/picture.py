@@ -29,6 +29,7 @@ kinds = [
     ("u_host",   0x9467bd, "u_host"),
     ("u_apb",    0xe377c2, "u_apb"),
     ("macro",    0x505050, "SRAM macros"),
+    ("spare",    0x00c000, "spare cell clusters"),
     ("trunk",    0x000000, "clock trunks (Metal4, Metal5)"),
 ]
 
@@ -53,6 +54,10 @@ with open(shapes_path) as text:
         if kind == "die":
             die = box(values)
             top.shapes(outline).insert(die)
+        elif kind == "spare":
+            # A cluster is a few microns wide, so each spare is drawn
+            # 8 um larger on every side to show at the picture's scale
+            top.shapes(layers[kind]).insert(box(values).enlarged(8.0, 8.0))
         elif kind in layers:
             top.shapes(layers[kind]).insert(box(values))
         else:

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-#  picture.tcl : cells by unit and macros for the layout picture
+#  picture.tcl : cells by unit, spares and macros for the picture
 # ------------------------------------------------------------------------------
 #
 #  PICTURE_DEF=final.def PICTURE_SHAPES=shapes.txt \
@@ -80,6 +80,8 @@ foreach inst [$block getInsts] {
   set kind other
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[dict exists $unit_of [$inst getName]]} {
     set kind [dict get $unit_of [$inst getName]]
   }
