@@ -345,7 +345,7 @@ release run 007 gave the same layout and figures.
        line FIFO level assertion, and the segment run's page-wait case.
      - pass: RTL assertion in all 11 runs, and the sign-off bench on
        48284af with this change gives a longest page wait of 1 cycle; the
-       page-wait case is open
+       page-wait case is open (row CR10)
    * - CR4
      - The Gray-coded read pointers and released-credit counts launch on
        core_clk (8.368 ns) but were bounded by 9.411 ns, the line period. A
@@ -394,3 +394,84 @@ release run 007 gave the same layout and figures.
      - DRC with the extra rules on the release GDS.
      - open: run 008, no marker in any part but the latch-up rules, which
        had not finished after 3 h 39 min
+
+
+5  Findings for release 1.1
+===========================
+
+Release 1.0 was read once more against the 20 years of service that the
+block must give, and against the figures that its documents quote. The
+findings below were made. Results are those of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - CR8
+     - The trunk report held every trunk to twice the first spacing of its
+       layer, 0.42 um. The technology's spacing table holds wires of
+       0.39 um and wider to 0.24 um over parallel runs of 1 um or more, so
+       a 0.40 um trunk needs 0.48 um there. In the release 1.0 layout 14
+       Metal5 segments lie 0.440 um from another trunk over runs of 1.36
+       to 5.68 um.
+     - medium
+     - The trunk rule of the grade script takes the table row of the
+       trunk's width (0.48 um), and the trunk report measures each
+       segment's parallel run against every other net's shape: 0.42 um up
+       to 1 um, 0.48 um beyond. The router takes 0.48 um on Metal5 and
+       0.42 um on Metal4, since 0.48 um there left five trunks at single
+       width for up to 30 um from their pins, and Metal4's 0.48 um track
+       pitch keeps on-track wires 0.66 um from a trunk.
+     - Trunk report on the final layout, and a bad layout in tests/cases
+       with a trunk 0.45 um from a wire over 5 um (refused) and one beside
+       a wire end over 0.5 um (accepted).
+     - pass: run 011, smallest spacing over runs over 1 um 0.560 um
+       (Metal4) and 0.540 um (Metal5)
+   * - CR9
+     - Release 1.0 has no spare cells, so any fix after the base masks
+       would need new base masks, in a block that serves 20 years.
+     - medium
+     - 39 clusters of 18 spare cells, inputs on tie cells of their own
+       cluster, placed after global placement and fixed (Specification,
+       section 13), and a metal-only ECO stage in the flow library.
+     - Spare check in make signoff and on the placed design in CI, with two
+       bad edits in tests/cases; the metal-only ECO trial (run 013).
+     - pass: run 011, 702 spares (2.23%), every register within 315.1 um
+       of a cluster (bound 320 um)
+   * - CR10
+     - The page-wait case and the line FIFO probe had never run on the
+       design before the ready queue of four pages, so they were never seen
+       to fail on the 6-cycle wait they were written for. Run on that RTL
+       they pass, since the two-page queue always had a page while backing
+       held. After a line reset with backing short, both designs leave a
+       port 2 cycles without a page. In the present design that is a wait
+       of 1 cycle behind the other port and then a cut-off, which the RTL
+       assertion does not count. With the worst header stall the FIFO then
+       fills to its whole depth of 16 words, with no margin.
+     - medium
+     - No change of the RTL in this release. The Specification, section
+       11.1, now states the 2-cycle pause and the lost margin after a line
+       reset.
+     - Run 010: the bench and probes on the RTL of c8a47ca (make
+       bench-old-arbiter) and on the present RTL, and a phase of paced page
+       returns after a line reset on both.
+     - open: no traffic tried separates the two designs; largest FIFO
+       level seen 11 words
+   * - CR11
+     - The README's line rate of about 94% for eight-frame sequences of
+       maximum frames, and the 100% of a trigger counted against all six
+       credits, came from a cycle model that was not in the repository.
+     - low
+     - The model is committed under model/ with make line-rate.
+     - Run 009: line rate by sequence length, frame size and ports for
+       both triggers.
+     - pass: run 009 gives 89% (eight frames, both ports, maximum frames)
+       for the current trigger and 100% for the all-credits trigger; the
+       94% is not reproduced
+

@@ -374,7 +374,8 @@ the fill counter's remaining pages plus the pages in the free list and in
 the ready queue.
 
 A port that asks for a page in the same cycle as the other port waits one
-cycle. A port that finds the ready queue empty is cut off and rolled back at
+cycle, and is cut off in the next cycle if the other port took the last
+ready page. A port that finds the ready queue empty is cut off and rolled back at
 once, even if the free list still holds pages, because a wait for the free
 list does not fit the line FIFO budget (section 11.1). While the backing of
 section 5.2 holds, the queue has a page whenever a port asks, because the
@@ -759,6 +760,15 @@ cannot take that, since a wait of 3 cycles already lets 13 words arrive in
 14 core cycles (117.2 ns), one word more than the depth allows. An RTL
 assertion checks that no port waits more than 1 cycle.
 
+A port that waits one cycle behind the other port and then finds the ready
+queue empty is cut off in the next cycle, so its reads pause for 2 cycles.
+The RTL assertion does not count the cut-off cycle as a wait. This happens
+only when backing runs short after a line reset (section 5.7), and the
+reset_line run of run 010 met it. With the worst header stall the pause is
+then 13 core cycles (108.8 ns), in which up to 12 words arrive, so the write
+side counts 16 words with the end word: the whole depth, with no margin.
+The 1 word of margin above therefore holds only while backing holds.
+
 The backlog of one header does not carry into the next frame. Between frames
 at least 8 line cycles pass without a FIFO write (the SOF, the CRC word and
 six primitives), and in them the core reads 9 words. A minimum frame needs
@@ -963,3 +973,128 @@ sequence), returned pages join the free list at its tail, and the
 part-filled tail flag was missing from the list of entry flops. The wait for
 a free page was missing from the line FIFO budget (section 11.1 now bounds
 it).
+
+
+13  Spare cells
+===============
+
+13.1  Purpose and mix
+---------------------
+
+The block serves 20 years, and once its base layers are on masks a fix can
+change the metal only. Spare cells are placed for such a fix. They are
+placed in clusters, and every cluster holds the same mix, so that a small
+change of function finds all it needs in one place.
+
+The mix follows what the block's logic is made of. The synthesized netlist
+of release 1.0 is counted by function in the following table (31,500 cells,
+buffers and tie cells aside).
+
+==========================  ======  =====  ==================
+Function                    Cells   Share  Spares per cluster
+==========================  ======  =====  ==================
+Flip-flop with reset        9,034   28.7%  4
+AOI (a21oi, a22oi, a221oi)  6,766   21.5%  3
+Inverter                    3,869   12.3%  2
+XOR and XNOR                2,770   8.8%   2
+NAND2                       2,434   7.7%   2
+OAI (o21ai)                 1,775   5.6%   2
+NOR2                        1,520   4.8%   1
+NAND3, NAND4                1,329   4.2%   0
+AND, OR, a21o               1,164   3.7%   0
+NOR3, NOR4                  665     2.1%   0
+Clock gate                  174     0.6%   0
+MUX2                        0       0%     1
+Buffer                      1,524   -      1
+==========================  ======  =====  ==================
+
+The cells of one cluster are given in the next table.
+
+=================  ====  ==================================================
+Cell               Kind  Reason
+=================  ====  ==================================================
+sg13g2_dfrbpq_1    dff   4 flops, the largest share; a fix often adds a
+                         pipeline stage or a state bit
+sg13g2_a22oi_1     aoi22 2, the most common gate of the netlist
+sg13g2_a21oi_1     aoi21 1
+sg13g2_o21ai_1     oai21 2, the inverse function of the AOIs
+sg13g2_nand2_1     nand2 2, which also build wider NANDs, ANDs and ORs
+sg13g2_nor2_1      nor2  1
+sg13g2_xor2_1      xor2  1, for a parity, compare or counter bit
+sg13g2_xnor2_1     xnor2 1
+sg13g2_mux2_1      mux2  1; synthesis maps multiplexers to AOIs, but a fix
+                         that selects between two values needs one cell
+sg13g2_inv_2       inv   2
+sg13g2_buf_4       buf   1, strong enough to drive a net across the
+                         cluster's neighbourhood (320 um, section 13.2)
+=================  ====  ==================================================
+
+A cluster thus holds 18 spare cells. The wider NAND, NOR, AND and OR
+functions are built from the NAND2, NOR2 and inverters.
+
+13.2  Number and places
+-----------------------
+
+About 2% of the logic cells are spares. Clusters are placed on a grid of
+480 um over the standard-cell area: one in each grid tile that holds at
+least 40 cells, and one in each occupied quarter of a tile that holds more
+than twice the mean of the occupied tiles, so that the clusters are denser
+where the logic is dense. A cluster is centred on the cell nearest the
+centroid of its area's cells, so that it lies among the rows and not over a
+macro. Each register that is then more than 300 um (Manhattan) from every
+cluster gets a cluster of its own, farthest first.
+
+Every register of the block lies within 320 um (Manhattan) of the centre of
+a cluster, and every cluster holds a flop and every gate type. The 20 um
+above the plan's 300 um allow for legalization. The figures of the layout
+are given in section 13.5.
+
+13.3  Ties, clocks and scan
+---------------------------
+
+Every spare input is held by a tie cell of its own cluster (sg13g2_tielo,
+or sg13g2_tiehi for a flop's RESET_B), never by a supply rail, so that a
+metal change frees the input by cutting one short wire. A tie cell drives at
+most 8 inputs. Spare outputs are left open.
+
+A spare flop has its clock and data tied low and its reset tied inactive
+(RESET_B high). Its clock pin is on no clock net, so the clock tree neither
+reaches nor balances it, and it draws no clock power. Its unclocked pins are
+the only ones that the constraint checks allow. Spare flops stay out of the
+scan chains. A flop with a tied clock cannot shift, and a chain through a
+spare would have to be cut and mended by every fix that uses that spare. A
+fix that uses a spare flop gives up scan on that flop, and states so.
+
+13.4  Layout flow
+-----------------
+
+Spares are created after timing-driven global placement, so that the
+clusters follow where the placer has put the logic, and before the first
+repair. They are legalized with the rest of the cells and are fixed (FIRM)
+from then on, so no later stage moves them. The gates, tie cells and tie
+nets are marked dont_touch, so repair never sizes, buffers or removes
+them. The spare flops are not marked, because a dont_touch flop stops the
+clock tree builder, and nothing else touches a cell that no path reaches.
+Spares count in the utilization, and the layout picture draws them.
+
+13.5  Spares of the layout
+--------------------------
+
+The layout of release 1.1 holds the spares given in the following table
+(spare check of run 011, on the final layout).
+
+==========================================  ==========================
+Item                                        Value
+==========================================  ==========================
+Clusters                                    39 (27 on the grid, 12 for
+                                            far registers)
+Spare cells                                 702, 2.23% of 31,510 logic
+                                            cells
+Tie cells                                   273, at most 8 inputs each
+Largest register distance to a cluster      315.1 um (bound 320 um)
+==========================================  ==========================
+
+``make handoff`` writes the list of every spare and tie cell with its cell,
+cluster and place (``fcrx_spares.txt``), and the spare check of ``make
+signoff`` holds the layout to this section.
+

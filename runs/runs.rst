@@ -97,3 +97,30 @@ marks a figure that the stage does not give.
      - \-
      - 0 in 8 of 9 parts; latch-up part not finished
      - latch-up part still running after 3 h 39 min
+   * - 009
+     - 169f5ef
+     - line-rate cycle model
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - line rate 89% to 100% by sequence length (record 009)
+   * - 010
+     - 169f5ef
+     - testbench on the RTL of c8a47ca
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all 11 runs pass on both RTLs; page-wait case not seen to fail
+   * - 011
+     - 3c1bb75
+     - GDS, slack and electrical sign-off
+     - +0.412
+     - 0.000
+     - +0.050
+     - 0
+     - 0 (router)
+     - 702 spares in 39 clusters, 57%; trunk spacing met at 0.48 um
