@@ -115,4 +115,21 @@ Trunk spacing, runs to 1 um      0.420 um (Metal5)      0.440 um (Metal4)
 Router DRC                       0                      0
 ===============================  =====================  =====================
 
-The sign-off figures of the 1.1 layout are those of its release run.
+``make signoff`` was then run on this build in the working tree (not a
+clean clone) with the sign-off command on 6 cores, beside other runs, in
+43 minutes. It gave SIGNOFF PASS on 29 checks with the lock compared, and
+every own check passed:
+
+.. code-block:: text
+
+   pass  scan-sim
+   pass  xcheck
+   pass  check-floorplan
+   pass  clock-report
+   pass  trunk-report
+   pass  spare-check
+   figures: ... power_mw=37.251 period_ns=8.368 setup_slack_ns=0.412 hold_slack_ns=0.049805 ...
+   SIGNOFF PASS fcrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run of 1.1 (run 014) gives the sign-off figures that the README
+quotes.

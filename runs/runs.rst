@@ -117,10 +117,10 @@ marks a figure that the stage does not give.
      - all 11 runs pass on both RTLs; page-wait case not seen to fail
    * - 011
      - 3c1bb75
-     - GDS, slack and electrical sign-off
+     - GDS, whole sign-off (working tree)
      - +0.412
      - 0.000
      - +0.050
      - 0
-     - 0 (router)
-     - 702 spares in 39 clusters, 57%; trunk spacing met at 0.48 um
+     - 0
+     - 49,046 cells with 702 spares, 57%; trunk spacing met at 0.48 um; SIGNOFF PASS
