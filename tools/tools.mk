@@ -626,3 +626,95 @@ spare-check-bad: $(PLACE_DIR)/2_place.odb
 	done; exit $$status
 
 .PHONY: spare-check spare-check-placed spare-check-bad
+
+# ------------------------------------------------------------------------------
+#  Metal-only ECO with spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_ECO_DIR    := $(BUILD)/spare_eco
+SPARE_ECO_START  := $(FINISH_DIR)/6_final.odb
+ECO_EDITS        ?= eco/spare_trial.eco
+SIGNOFF          ?= signoff
+SPARE_ECO_CHECKS := frozen,equiv,rtl,drc,lvs,timing
+
+# The router cures antennas with metal alone, so that the change adds no cell
+SPARE_ROUTE_OPTIONS := -bridge_antennas
+
+# The start is the signed-off database and is never rebuilt from here, since
+# the change must patch the layout that was signed off. Its hash stands among
+# the inputs in place of a rule.
+$(SPARE_ECO_DIR)/inputs.sha256: FORCE
+	@test -f $(SPARE_ECO_START) || { echo "no start database $(SPARE_ECO_START)"; exit 1; }
+	$(call input_hash,$(SPARE_ECO_START) $(ECO_EDITS) $(FLOW_COMMON) flow/spare_eco.tcl flow/report.tcl flow/clock_nets.tcl,$(LAYPNR) --version)
+
+spare-eco: $(SPARE_ECO_DIR)/7_eco.odb
+
+# Opens are looked for once more by metal alone, in a session of their own
+$(SPARE_ECO_DIR)/7_eco.odb: $(SPARE_ECO_DIR)/inputs.sha256
+	$(PNR_ENV) FLOW_DB=$(SPARE_ECO_START) FLOW_OUTPUT=$(SPARE_ECO_DIR) ECO_EDITS=$(ECO_EDITS) \
+	  FLOW_ROUTE_OPTIONS="$(SPARE_ROUTE_OPTIONS)" \
+	  $(LAYPNR) -exit flow/spare_eco.tcl > $(SPARE_ECO_DIR)/spare_eco.log 2>&1 \
+	  || { grep -h '^spare_eco:' $(SPARE_ECO_DIR)/spare_eco.log; tail -5 $(SPARE_ECO_DIR)/spare_eco.log; exit 1; }
+	@grep -h '^spare_eco:' $(SPARE_ECO_DIR)/spare_eco.log
+	@grep -h 'DRT-0199' $(SPARE_ECO_DIR)/spare_eco.log | tail -1
+	@printf 'read_db %s\nexit [expr {[check_wiring -verbose] > 0}]\n' $@ > $(SPARE_ECO_DIR)/check_wiring.tcl
+	$(LAYPNR) -exit $(SPARE_ECO_DIR)/check_wiring.tcl > $(SPARE_ECO_DIR)/check_wiring.log 2>&1 \
+	  || { grep -h 'DRT-99' $(SPARE_ECO_DIR)/check_wiring.log | head -20; exit 1; }
+	@grep -h 'check_wiring:' $(SPARE_ECO_DIR)/check_wiring.log
+
+$(SPARE_ECO_DIR)/7_eco.def $(SPARE_ECO_DIR)/7_eco.v $(SPARE_ECO_DIR)/7_eco.spef: $(SPARE_ECO_DIR)/7_eco.odb
+
+# Instances of the router's vias, cells VIA_Via*, in the top cell of a GDS
+gds_vias = $(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  print(sum(1 for inst in layout.top_cell().each_inst() if inst.cell.name.startswith("VIA_Via")))' $(1)
+
+spare-eco-gds: $(SPARE_ECO_DIR)/fcrx.gds
+
+# The stream reads the DEF in its own folder, where no LEF of the block may
+# lie. A GDS that lost its vias shows only warnings, so the router's vias are
+# counted against those of the start's GDS.
+$(SPARE_ECO_DIR)/fcrx.gds: $(SPARE_ECO_DIR)/7_eco.odb flow/stream.py
+	$(PYTHON) flow/stream.py $(SPARE_ECO_DIR)/7_eco.def $@ > $(SPARE_ECO_DIR)/stream.log 2>&1 \
+	  || { tail -5 $(SPARE_ECO_DIR)/stream.log; exit 1; }
+	@tail -1 $(SPARE_ECO_DIR)/stream.log
+	@eco=$$($(call gds_vias,$@)); start=$$($(call gds_vias,$(GDS_DIR)/fcrx.gds)); \
+	  echo "spare-eco-gds: $$eco router vias, $$start in $(GDS_DIR)/fcrx.gds"; \
+	  awk -v eco="$$eco" -v start="$$start" 'BEGIN { exit !(eco > 0 && eco > 0.99 * start && eco < 1.01 * start) }' \
+	  || { echo "spare-eco-gds: via count off the start's"; rm -f $@; exit 1; }
+
+# Sign-off configuration of the change: the ECO's DEF and GDS, the same
+# synthesized netlist, and the start's base layers, ports, pins and outline
+# frozen. The start is given as DEF, since OpenROAD cannot read the router's
+# database. The spares that the edit list wires in keep their cells and
+# places, so they are named in the reason and not under except, which fails
+# on a name that matches no change.
+$(SPARE_ECO_DIR)/fcrx.toml: signoff/fcrx.toml $(ECO_EDITS) $(SPARE_ECO_DIR)/fcrx.gds
+	sed -e 's|^def *= .*|def   = "$(SPARE_ECO_DIR)/7_eco.def"|' \
+	    -e 's|^gds *= .*|gds   = "$(SPARE_ECO_DIR)/fcrx.gds"|' \
+	    -e 's|^synth *= .*|synth = "$(SYNTH_DIR)/fcrx.v"|' signoff/fcrx.toml > $@.new
+	@test $$(grep -cE '^(def|gds|synth) += "$(BUILD)/' $@.new) -eq 3 || { echo "no [files] entries in $@.new"; exit 1; }
+	@spares=$$(sed -n 's|^[[:space:]]*connect[[:space:]][[:space:]]*\(spare_[^/[:space:]]*\)/.*|\1|p' $(ECO_EDITS) \
+	  | sort -u | paste -sd, - | sed 's/,/, /g'); \
+	  test -n "$$spares" || { echo "no spare cell connected in $(ECO_EDITS)"; exit 1; }; \
+	  printf '\n%s\n\n[frozen]\nstart  = "%s"\nkeep   = ["base_layers", "ports", "pins", "outline"]\nreason = "%s"\n' \
+	    '# Metal-only change of $(ECO_EDITS) on the final layout' $(FINISH_DIR)/6_final.def \
+	    "metal-only change: spare cells $$spares wired into the logic in their own places" >> $@.new
+	mv $@.new $@
+	$(SIGNOFF) validate $@
+
+spare-eco-signoff: $(SPARE_ECO_DIR)/fcrx.toml
+	$(SIGNOFF) run $< --only $(SPARE_ECO_CHECKS) -j 4 --out $(BUILD)/signoff/spare_eco
+
+# The stage must refuse, before routing, an edit list that drives a net from
+# a non-spare cell's output and names a missing spare; both must be named
+spare-eco-bad:
+	@mkdir -p $(SPARE_ECO_DIR)/bad
+	@$(PNR_ENV) FLOW_DB=$(SPARE_ECO_START) FLOW_OUTPUT=$(SPARE_ECO_DIR)/bad ECO_EDITS=tests/cases/bad_spare_eco.eco \
+	  $(LAYPNR) -exit flow/spare_eco.tcl > $(SPARE_ECO_DIR)/bad/spare_eco.log 2>&1; status=$$?; \
+	  log=$(SPARE_ECO_DIR)/bad/spare_eco.log; grep -h '^spare_eco:' $$log; \
+	  if [ $$status -eq 1 ] && grep -q '^spare_eco: refused .* is the output of .*, which is no spare cell' $$log \
+	     && grep -q '^spare_eco: refused .*: no instance spare_' $$log && ! grep -q 'global_route\|DRT-' $$log; then \
+	    echo "spare ECO stage refused bad_spare_eco.eco before routing, as it must"; \
+	  else echo "spare ECO stage gave $$status on bad_spare_eco.eco"; exit 1; fi
+
+.PHONY: spare-eco spare-eco-gds spare-eco-signoff spare-eco-bad
