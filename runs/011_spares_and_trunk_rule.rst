@@ -64,11 +64,11 @@ routed with a trunk rule of 0.42 um on both layers.
 
 With the router's rule raised to 0.48 um on both trunk layers, the trunk
 spacing passed, but the router could not lead five trunks out of their
-pins at the rule and wrote their first 8 to 30 um as single-width taper:
+pins at the rule and wrote their first 8 to 30 um as single-width taper,
+147.3 um of wire in all, by its log. The trunk report then failed on width:
 
 .. code-block:: text
 
-   147.3 um of wire of 5 nets could not keep their non-default rule away from pins and are written as taper.
    FAIL  6 segments off Metal4 and Metal5 or under 2.0 times the width, such as _00683_ Metal4 0.200 um wide, 30.44 um long
 
 Routing the trunks ahead of all other nets gave the same layout, bit for
