@@ -1098,3 +1098,17 @@ Largest register distance to a cluster      315.1 um (bound 320 um)
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make
 signoff`` holds the layout to this section.
 
+13.6  Metal-only change
+-----------------------
+
+A change after the base masks is made with the spares alone, in the metal
+and via layers. It is written as an edit list that creates nets and moves
+pins between nets: a spare input leaves its tie net, a spare output joins a
+net, or a load moves to a new net. The ECO stage of the flow applies the
+list to the final database, routes only the touched nets again and refuses
+any edit that would add, remove, move or resize a cell. The sign-off
+command then runs with a ``[frozen]`` section that keeps the base layers,
+ports, pin shapes and outline of the released layout. The Integration
+notes, section 10, give the commands, and run 013 is a trial of the flow
+with a change of no function.
+
