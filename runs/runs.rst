@@ -124,3 +124,21 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 49,046 cells with 702 spares, 57%; trunk spacing met at 0.48 um; SIGNOFF PASS
+   * - 013
+     - 251ed90
+     - metal-only ECO trial on the 1.1 layout
+     - +0.412
+     - 0.000
+     - +0.050
+     - \-
+     - 0
+     - one spare buffer, 3 nets routed again; frozen, equiv, rtl, drc, lvs and timing pass
+   * - 014
+     - 64daf3b
+     - GDS, whole sign-off (release 1.1)
+     - +0.412
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 49,046 cells with 702 spares, 56.7%, die 4.098 mm2; SIGNOFF PASS
