@@ -229,3 +229,145 @@ Not checked or open
   showed the six-cycle wait that section 11.1 derives.
 * The arbiter probe and the trial phase were run in the simulator only,
   with one seed. The sign-off command's bench binds no probe.
+
+Strengthened case
+=================
+
+The page probe now measures the wait as section 5.7 defines it. A port
+waits in each cycle in which it asks and gets neither a page nor a cut-off,
+that is while the buffer manager holds ``alloc_wait``. A cycle in which it
+asks and gets neither a page nor a wait is the cut-off, which ends the
+request and is counted apart, with no bound, as ``FIGURE page_cutoffs``.
+Held cycles before a cut-off still count as a wait. The probe now binds
+``alloc_wait`` of the sequence unit as well, whose ports are the same on
+both designs. The failure message and ``+page_wait_bound`` are unchanged,
+and the line FIFO level probe and its limit of 15 words are untouched.
+
+The page-wait case of the segment run ends with the line reset phase of
+the trial above, run 18 times: return gaps of 12, 15, 18, 21, 24 and 27
+core cycles after each taken return, with port B started 0, 1 and 2 line
+cycles after port A, and 12 us of paced returns in each. The page-wait
+bound applies to the whole case. The segment run now ends at 1,199 us of
+simulated time instead of 383 us, and its watchdog was raised from 800 us
+to 1,600 us.
+
+Commands
+--------
+
+Each command was run from the working tree of c148537 with the changed
+``tb/`` files, with the simulator at 4 threads (the flags of the make
+include).
+
+.. code-block:: text
+
+   make bench-old-arbiter BUILD=<build folder>/old
+   make bench-sim BUILD=<build folder>/new
+   make bench-probes-bad BUILD=<build folder>/new
+   signoff run signoff/fcrx.toml --only lock,design,bench,coverage,mutants -j 4 \
+     --out <build folder>/function
+
+Old design
+----------
+
+The segment run failed on the RTL of c8a47ca, and every other run passed.
+Three of the 18 line resets held a port for 2 cycles while a returned page
+sat on the free list:
+
+.. code-block:: text
+
+   NOTE    601321.596 ns  arbiter probe: port A without a page for 2 cycles, waiting; 0 pages ready, 1 on the free list, no pop in flight
+   NOTE    622408.100 ns  page wait after line reset, gap 27, offset 0: longest so far A 2, B 1; cut off A 7, B 10
+   NOTE    708231.164 ns  arbiter probe: port B without a page for 2 cycles, waiting; 0 pages ready, 1 on the free list, no pop in flight
+   NOTE    995379.084 ns  arbiter probe: port B without a page for 2 cycles, waiting; 0 pages ready, 1 on the free list, no pop in flight
+   NOTE   1198848.100 ns  page wait: longest A 2, B 2 core cycles; cut off A 21, B 28
+   FIGURE page_wait_max_cycles 2
+   FIGURE page_cutoffs 49
+   FAIL   1198848.100 ns  page wait: a port waited 2 core cycles for a page, bound 1
+   CASE page wait: FAIL (1 failures)
+   segment: FIGURE page_wait_max_cycles 2 CASE page wait: FAIL (1 failures) FIGURE line_fifo_level_max 9 BENCH FAIL: 1 failures in run segment
+
+Present design
+--------------
+
+Every run passed, and both bad limits were refused:
+
+.. code-block:: text
+
+   NOTE   1198848.100 ns  page wait: longest A 1, B 1 core cycles; cut off A 21, B 28
+   segment: FIGURE page_wait_max_cycles 1 FIGURE line_fifo_level_max 9 BENCH PASS
+   FAIL   1198848.100 ns  page wait: a port waited 1 core cycles for a page, bound 0
+   workload refused +fifo_level_limit=4, as it must
+   segment refused +page_wait_bound=0, as it must
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 371 s
+   PASS  coverage     3 of 3 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 597 s
+   SIGNOFF PARTIAL fcrx (not signed off): 5 passed
+
+The table compares the figures with the sign-off run above. The page-wait
+figures are those of the page probe in ``make bench-sim`` and
+``make bench-old-arbiter``.
+
+========================================  ====================  ====================
+Figure                                    Run 010, above        Strengthened case
+========================================  ====================  ====================
+Bench items passed                        16 of 16              16 of 16
+Bench simulation time, all runs           9.5 s                 11.7 s
+Coverage, lines                           100% (1,197/1,197)    100% (1,197/1,197)
+Coverage, branches                        99.6% (494/496)       99.6% (494/496)
+Mutants caught, all                       28 of 30              28 of 30
+Mutants caught, control                   20 of 20              20 of 20
+Page wait, segment, present design        1 cycle               1 cycle
+Page wait, segment, old design            1 cycle (pass)        2 cycles (fail)
+Page cut-offs, segment, present design    not counted           49
+Page wait, reset_line, both designs       2 cycles              1 cycle
+Page cut-offs, reset_line, both designs   not counted           4
+Line FIFO level, segment, both designs    9 words               9 words
+Line FIFO level, largest, both designs    11 words (table)      11 words (table)
+========================================  ====================  ====================
+
+The 2-cycle wait of the reset_line run is now a 1-cycle wait and a cut-off
+on both designs, as the arbiter probe had shown. The missed branches and
+surviving mutants are those of run 007.
+
+Choice of gaps and offsets
+--------------------------
+
+One line reset at one gap and offset does not separate the designs. With
+the probe above and the single line reset of the trial phase (20 us of
+paced returns), the old design failed in 10 of 115 trials: at gaps 13 and 25 with offset 0 (gaps 10 to
+40), at 11, 12 and 15 with offset 1, and at 14, 15, 20, 22 and 29 with
+offset 2 (gaps 10 to 30). Offsets of 3 and 5 line cycles never failed,
+since the ports then no longer ask in neighbouring cycles. The present
+design passed at every gap from 10 to 40 with offset 0, with a longest wait
+of 1 cycle. Single line resets at offsets 1 to 5 were not run on it.
+
+The 18 line resets in a row were then run with the start of the phase
+moved by 1 to 8 line cycles (9.4 ns to 75.3 ns), which changes the phase
+of the core clock against the line clock. The old design failed at all 9
+starts, with a longest wait of 2 or 3 cycles, and the present design passed
+at all 9 with 1 cycle. The 9 starts gave only two distinct runs (49 or 47
+cut-offs), so they show two alignments of the clocks rather than nine.
+
+Not checked or open
+-------------------
+
+* The case fails on the old design through held waits of 2 and 3 cycles
+  after a line reset with backing short. The six-cycle wait of section
+  11.1, with backing in place and a stalled header, was still not reached.
+* The line FIFO level probe was still not seen to fail on the old design.
+  Its largest level stayed 9 words in the segment run on both designs.
+* The old design's failure rests on 3 of 18 line resets in this order of
+  the bench. A change of the traffic before the phase can move the clock
+  alignment at which the ready queue runs empty, and the case should then
+  be run again on the old design (``make bench-old-arbiter``).
+* The shifted starts and the single-reset sweeps ran in a copy of the phase
+  with plusargs for the gap, offset and start, which the committed bench
+  does not have. All runs used one seed.
+* The probe trusts ``alloc_wait`` to tell a held cycle from a cut-off. On
+  the present design this is the signal that makes the sequence unit roll
+  the frame back, and the RTL assertion of the buffer manager bounds the
+  same signal.
+* Row CR10 of the design review is not updated here.
