@@ -457,12 +457,16 @@ findings below were made. Results are those of the runs named.
      - medium
      - No change of the RTL in this release. The Specification, section
        11.1, now states the 2-cycle pause and the lost margin after a line
-       reset.
+       reset. The page probe counts a cycle as a wait only while the port
+       is held, as the Specification and the RTL assertion define it, and
+       counts cut-offs apart. The page-wait case ends with 18 line resets
+       with the host holding pages, then returning them at paced gaps.
      - Run 010: the bench and probes on the RTL of c8a47ca (make
-       bench-old-arbiter) and on the present RTL, and a phase of paced page
-       returns after a line reset on both.
-     - open: no traffic tried separates the two designs; largest FIFO
-       level seen 11 words
+       bench-old-arbiter) and on the present RTL.
+     - pass: run 010, the case fails on the RTL of c8a47ca (a port held
+       2 cycles, bound 1) and passes on the present RTL (1 cycle); the
+       6-cycle wait is not reached, the FIFO probe has not failed on the
+       old RTL (9 words), and the 2-cycle pause after a line reset stays
    * - CR11
      - The README's line rate of about 94% for eight-frame sequences of
        maximum frames, and the 100% of a trigger counted against all six
