@@ -107,14 +107,14 @@ marks a figure that the stage does not give.
      - \-
      - line rate 89% to 100% by sequence length (record 009)
    * - 010
-     - 169f5ef
+     - 169f5ef, 33fb761
      - testbench on the RTL of c8a47ca
      - \-
      - \-
      - \-
      - \-
      - \-
-     - all 11 runs pass on both RTLs; page-wait case not seen to fail
+     - page-wait case fails on the RTL of c8a47ca (2 cycles) and passes on the present RTL (1)
    * - 011
      - 3c1bb75
      - GDS, whole sign-off (working tree)
@@ -134,7 +134,7 @@ marks a figure that the stage does not give.
      - 0
      - one spare buffer, 3 nets routed again; frozen, equiv, rtl, drc, lvs and timing pass
    * - 014
-     - 64daf3b
+     - 7381d3a
      - GDS, whole sign-off (release 1.1)
      - +0.412
      - 0.000
