@@ -393,7 +393,9 @@ release run 007 gave the same layout and figures.
        the density rules belong to the chip (Integration notes, section 1).
      - DRC with the extra rules on the release GDS.
      - open: run 008, no marker in any part but the latch-up rules, which
-       had not finished after 3 h 39 min
+       had not finished after 3 h 39 min; on the 1.1 GDS (run 012) the
+       same eight parts again gave no marker, and the latch-up part had
+       not finished after 4 h 6 min
 
 
 5  Findings for release 1.1

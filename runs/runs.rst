@@ -124,6 +124,15 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 49,046 cells with 702 spares, 57%; trunk spacing met at 0.48 um; SIGNOFF PASS
+   * - 012
+     - 30b04fd
+     - DRC with the kit's extra rules on the 1.1 GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 8 of 9 parts; latch-up part not finished
+     - latch-up part still running after 4 h 6 min
    * - 013
      - 251ed90
      - metal-only ECO trial on the 1.1 layout

@@ -49,7 +49,7 @@ in [runs/](runs/runs.rst).
 | Clock trunks on Metal4/Metal5 at double width | every segment | 8,634 of 8,634 | 8,821 of 8,821 |
 | Trunk spacing to other nets | 0.48 um over runs over 1 um, 0.42 um below | 14 Metal5 segments at 0.440 um over runs of 1.36 to 5.68 um (trunk report of 1.1, run 011) | met; smallest over long runs 0.560 um (Metal4), 0.540 um (Metal5) |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| DRC, the kit's extra rules | clean | latch-up part unfinished after 3 h 39 min (run 008) | see run 012 |
+| DRC, the kit's extra rules | clean | 0 markers in 8 of 9 parts; latch-up part unfinished after 3 h 39 min (run 008) | 0 markers in 8 of 9 parts; latch-up part unfinished after 4 h 6 min (run 012): not passed |
 | Line FIFO level, write side | at most 15 words | 11 words (table run) | 11 words (run 010) |
 | Wait for a free page | at most 1 core cycle | 1 cycle | 1 cycle; the case fails on the old design with 2 (run 010) |
 | Line rate, workload run | 100% | 100% | 100% |
@@ -81,7 +81,9 @@ passed with no cell added, moved or removed.
 Open, unchecked or weak, as the run records show them:
 - the kit's extra DRC rules are left out of the sign-off run at this size,
   as the sign-off command does at a release; run 012 ran them on the 1.1
-  GDS (see its record for how each part ended);
+  GDS, and every part gave no marker but the latch-up rules (LU.c, LU.c1),
+  which had not finished after 4 hours 6 minutes, so the extra rules are
+  not passed;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
 - the trunk spacing is measured by the project's trunk report only, since
