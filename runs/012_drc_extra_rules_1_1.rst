@@ -31,11 +31,9 @@ table's first column.
 =======================================  =======  =============  =========
 Part                                     Start    Time           Markers
 =======================================  =======  =============  =========
-Extra rules, part 0 (front end: wells,   05:45    12,623 s       0
-active, gate, implant rules)
-Extra rules, part 4 (latch-up rules      05:45    not finished   not known
+Extra rules, part 0 (front end)          05:45    12,623 s       0
+Extra rules, part 4 (LU.c, LU.c1)        05:45    not finished   not known
                                                   after 4 h 6 m
-LU.c and LU.c1)
 Extra rules, part 1                      05:45    1,904 s        0
 Extra rules, part 2                      05:45    2,192 s        0
 Extra rules, part 3                      06:17    1,734 s        0
