@@ -12,13 +12,14 @@ const
   SHORT_WORDS : 1;
   FRAME_WORDS : 3;    -- maximum payload
   FRAME_PAGES : 2;    -- backing of one credit
-  PAGES       : 5;
+  PAGES       : 8;
   ENTRIES     : 2;
   SEQ_FRAMES  : 2;
   SEQ_WORDS   : 6;
   CHAIN_PAGES : 3;
   QUEUE_DEPTH : 4;
   UPSETS      : 1;    -- bad ends, resets and timeouts of live sequences
+  TRIGGER_1_1 : false;  -- segment trigger of release 1.1 in place of 1.2
 
 type
   port_t      : scalarset(2);
@@ -174,6 +175,29 @@ begin
     end;
   end;
   return free_pages() - reserve;
+end;
+
+-- release 1.1: a segment while (F - R) + D is short of one frame
+function trigger_1_1() : boolean;
+begin
+  return spare() + delivered_pages() < FRAME_PAGES;
+end;
+
+-- release 1.2: a segment while F + D is short of the backing of all credits
+-- and one frame, less the pages that the frames in flight hold
+function trigger_1_2() : boolean;
+var need : 0..FRAME_PAGES*(2*CREDITS+1);
+begin
+  need := FRAME_PAGES * (2 * CREDITS + 1);
+  for p : port_t do
+    if frame[p].state != FRAME_NONE then need := need - frame[p].taken; end;
+  end;
+  return free_pages() + delivered_pages() < need;
+end;
+
+function segment_needed() : boolean;
+begin
+  if TRIGGER_1_1 then return trigger_1_1(); else return trigger_1_2(); end;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -674,7 +698,7 @@ end;
 ruleset e : entry_t do
 
   rule "core cuts a segment"
-    spare() + delivered_pages() < FRAME_PAGES &
+    segment_needed() &
     cut_candidate(e) &
     forall other : entry_t do
       !cut_candidate(other) | full_pages(other) <= full_pages(e)
@@ -685,6 +709,9 @@ ruleset e : entry_t do
   begin
     cover "segment cut with a frame in flight" exists p : port_t do frame[p].state != FRAME_NONE end;
     cover "segment cut keeps a part-filled tail page" chain_words(e) % PAGE_WORDS != 0;
+    -- the 1.2 trigger is on whenever the 1.1 trigger is, so this is only
+    -- reached with 1.2 and is taken as hit with 1.1
+    cover "segment cut that the 1.1 trigger would not make" TRIGGER_1_1 | !trigger_1_1();
     full := full_pages(e);
     enqueue(e, false, full, full * PAGE_WORDS);
     if entry[e].pages > full then
@@ -861,6 +888,9 @@ cover "credit held back by the entry backing"
     core_ready & withheld[p] > 0 & spare() >= FRAME_PAGES &
     final_waiting() & free_entries() < 2 * CREDITS + 1 - withheld_total()
   end;
+
+cover "cut candidate with no segment needed"
+  !segment_needed() & exists e : entry_t do cut_candidate(e) end;
 
 cover "backing short after a line reset"
   spare() < 0;

@@ -14,10 +14,10 @@
 #   5.2   release when F - R >= 33, and also E >= 7 - W while a final
 #         descriptor waits; two ports wanting a release are served in turn
 #   5.3   commit at the end word; every frame of the model ends good
-#   5.4   cut only while (F - R) + D < 33 ("current"), or with R taken over
-#         all six credits, withheld ones included ("all-credits"); the longest
-#         open chain with no frame in flight, as chosen two cycles before,
-#         and none for 2 cycles after a frame end
+#   5.4   cut only while (F - R) + D < 33 (release 1.1), or while F + D is
+#         below 231 less the pages of the frames in flight (release 1.2); the
+#         longest open chain with no frame in flight, as chosen two cycles
+#         before, and none for 2 cycles after a frame end
 #   11.1  a word reaches the line FIFO 2 line cycles after the line, and the
 #         core reads it after the write pointer synchronizer
 #   11.3  33 pages back a credit, 256 pages of 64 bytes
@@ -28,7 +28,9 @@
 # From the testbench: frames of SOF, 6 header words, payload, CRC and EOF, then
 # 6 idles; the host takes every descriptor word at once, reads a 64-bit word a
 # cycle with data 4 cycles later and returns each page once read; line rate is
-# counted as the senders count it.
+# counted as the senders count it. The serial host differs in one point: it
+# takes no word of a descriptor until the data of the last read of the one
+# before is in.
 #
 # Left out: errors, rollbacks, resets, timeouts and HOLD; the ready queue of
 # four pages and the page bus wait; context SRAM accesses other than cuts,
@@ -38,6 +40,7 @@
 
 import argparse
 import collections
+import multiprocessing
 import sys
 import time
 
@@ -87,9 +90,10 @@ class Sender:
 # ==============================================================================
 
 class Model:
-    def __init__(self, options, trigger, phases):
+    def __init__(self, options, trigger, host, phases):
         self.options = options
         self.trigger = trigger
+        self.host = host
         self.phases = collections.deque(phases)
         self.senders = [Sender(options.sender_credits) for _ in range(2)]
         self.fifo = [collections.deque(), collections.deque()]
@@ -105,6 +109,9 @@ class Model:
         self.guard = self.segments = self.walk_next = 0
         self.stage = [None, None, None]
         self.dsc_req = self.walk = self.walk_request = self.walk_data = None
+        self.walk_taken = None
+        self.reads = 0
+        self.read_first = self.read_last = None
         self.host_queue, self.jobs, self.returns = (collections.deque() for _ in range(3))
         self.results = []
 
@@ -165,6 +172,11 @@ class Model:
         self.frame_pages[p] += 1
         self.link_ops += 1 if self.fill_used < PAGES else 2
         self.fill_used = min(PAGES, self.fill_used + 1)
+
+    def host_ready(self, n):
+        if self.host == "bench":
+            return True
+        return not self.jobs and (self.read_last is None or n >= self.read_last + READ_LATENCY)
 
     def arbitrate(self, request, last):
         if all(request):
@@ -281,6 +293,15 @@ class Model:
             pages = self.host_queue[0][2]
             self.walk = [pages, min(pages, 1), n + 3 + pages if pages <= 1 else None]
             self.walk_request = n + 2 if pages > 1 else None
+            self.walk_taken = n if self.host_ready(n) else None
+
+        # A serial host leaves the first word waiting, so the walk stops once
+        # the first page-list word is full and goes on 3 cycles after the host
+        # starts to take the descriptor.
+        elif self.walk is not None and self.walk_taken is None and self.host_ready(n):
+            self.walk_taken = n
+            if self.walk_request is not None:
+                self.walk_request = max(self.walk_request, n + 3)
         if self.walk_data == n:
             self.walk_data = None
             self.walk[1] += 1
@@ -288,7 +309,8 @@ class Model:
                 self.walk_request = n if self.walk[1] % 8 else n + 3
             else:
                 self.walk[2] = n + 2
-        if self.walk is not None and self.walk[2] == n:
+        if (self.walk is not None and self.walk[2] is not None and n >= self.walk[2]
+                and self.walk_taken is not None and n >= self.walk_taken + 3):
             kind, entry, pages, _ = self.host_queue.popleft()
             if pages:
                 self.jobs.append([pages * READS_PER_PAGE, 0])
@@ -305,7 +327,8 @@ class Model:
         elif self.returns and self.returns[0] <= n:
             self.returns.popleft()
             returned = 1
-        elif self.walk_request is not None and self.walk_request <= n:
+        elif (self.walk_request is not None and self.walk_request <= n
+              and (self.walk[1] < 8 or self.walk_taken is not None)):
             self.walk_request = None
             self.walk_data = n + walk_cycles
 
@@ -313,6 +336,10 @@ class Model:
         if self.jobs:
             job = self.jobs[0]
             job[1] += 1
+            self.reads += 1
+            self.read_last = n
+            if self.read_first is None:
+                self.read_first = n
             if self.options.return_whole:
                 if job[1] == job[0]:
                     self.returns.extend([n + READ_LATENCY + 3] * (job[0] // READS_PER_PAGE))
@@ -324,7 +351,7 @@ class Model:
         self.host_pages -= returned
 
         # Registered for the next cycle
-        trigger_need = need if self.trigger == "current" else self.release_need(0)
+        trigger_need = need if self.trigger == "1.1" else self.release_need(0)
         self.segment_needed = free_before + host_before < trigger_need
         self.winners.append(max((e for e in self.entries.values() if self.eligible(e)),
                                 key=lambda e: (e.chain, -e.index), default=None))
@@ -380,10 +407,15 @@ def sequences(count, length, payload, first):
     return [(payload, first + s, i == length - 1) for s in range(count) for i in range(length)]
 
 
-def simulate(options, trigger, phases):
-    model = Model(options, trigger, phases)
+def simulate(options, trigger, host, phases):
+    model = Model(options, trigger, host, phases)
     model.run(5000000)
-    return model.results, model.segments
+    span = 0 if model.read_first is None else model.read_last - model.read_first + 1
+    return model.results, model.segments, model.reads, span
+
+
+def simulate_case(case):
+    return simulate(*case)
 
 
 def rate(results):
@@ -392,7 +424,10 @@ def rate(results):
 
 def main():
     parser = argparse.ArgumentParser(description="FCRX line-rate cycle model")
-    parser.add_argument("--trigger", choices=("current", "all-credits", "both"), default="both")
+    parser.add_argument("--trigger", choices=("1.1", "1.2", "current", "all-credits", "both"),
+                        default="both", help="current and all-credits are 1.1 and 1.2")
+    parser.add_argument("--host", choices=("bench", "serial", "both"), default="both",
+                        help="serial: every page read before the next descriptor is taken")
     parser.add_argument("--lengths", default="1,2,4,6,8,16")
     parser.add_argument("--entries", type=int, default=42)
     parser.add_argument("--sender-credits", type=int, default=CREDITS,
@@ -403,11 +438,14 @@ def main():
                         help="cycles with no cut after a frame end")
     parser.add_argument("--return-whole", action="store_true",
                         help="host returns a descriptor's pages once all are read")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes")
     parser.add_argument("--output")
     options = parser.parse_args()
 
     lengths = [int(x) for x in options.lengths.split(",")]
-    triggers = ("current", "all-credits") if options.trigger == "both" else (options.trigger,)
+    trigger = {"current": "1.1", "all-credits": "1.2"}.get(options.trigger, options.trigger)
+    triggers = ("1.1", "1.2") if trigger == "both" else (trigger,)
+    hosts = ("bench", "serial") if options.host == "both" else (options.host,)
     began = time.time()
     lines = []
 
@@ -418,36 +456,52 @@ def main():
     emit("FCRX line-rate cycle model: %d entries, walk %d cycles a page, cut wait %d, "
          "pages returned %s" % (options.entries, options.walk_cycles, options.cut_wait,
                                "after the whole descriptor" if options.return_whole else "as read"))
+
+    # Cases
+    minimum = [sequences(160, 1, 0, 1000 * p) for p in (0, 1)]
+    maximum = [sequences(2, 4, MAX_PAYLOAD_WORDS, 1000 * p + 500) for p in (0, 1)]
+    workload = [(trigger, host) for trigger in triggers for host in hosts]
+    rows = [(trigger, host, name, length)
+            for trigger in triggers for host in hosts
+            for name in ("minimum", "maximum") for length in lengths]
+    cases = [(options, trigger, host, [minimum, maximum]) for trigger, host in workload]
+    for trigger, host, name, length in rows:
+        payload, frames = (0, 192) if name == "minimum" else (MAX_PAYLOAD_WORDS, 48)
+        for ports in (1, 2):
+            phase = [sequences(frames // length, length, payload, 1000 * p)
+                     if p < ports else [] for p in (0, 1)]
+            cases.append((options, trigger, host, [phase]))
+
     status = 0
     try:
+        with multiprocessing.Pool(options.jobs) as pool:
+            outcomes = pool.map(simulate_case, cases, chunksize=1)
+
         emit("", "Workload run, both ports: 160 single minimum frames each, then 2",
              "sequences of 4 maximum frames each", "",
-             "%-12s  %6s  %8s  %8s  %9s" % ("Trigger", "All", "Minimum", "Maximum", "Segments"))
-        for trigger in triggers:
-            minimum = [sequences(160, 1, 0, 1000 * p) for p in (0, 1)]
-            maximum = [sequences(2, 4, MAX_PAYLOAD_WORDS, 1000 * p + 500) for p in (0, 1)]
-            results, segments = simulate(options, trigger, [minimum, maximum])
-            emit("%-12s  %5d%%  %7d%%  %7d%%  %9d" % (trigger, rate(results), rate(results[:1]),
-                                                     rate(results[1:]), segments))
-        emit("", "Line rate (%) by frames a sequence, sequences back to back, 192 minimum",
-             "or 48 maximum frames a port", "",
-             "%-12s  %-7s  %-5s" % ("Trigger", "Frames", "Ports")
-             + "".join("%6d" % length for length in lengths))
-        for trigger in triggers:
-            for payload, name, frames in ((0, "minimum", 192), (MAX_PAYLOAD_WORDS, "maximum", 48)):
-                for ports in (1, 2):
-                    row = []
-                    for length in lengths:
-                        phase = [sequences(frames // length, length, payload, 1000 * p)
-                                 if p < ports else [] for p in (0, 1)]
-                        row.append(rate(simulate(options, trigger, [phase])[0]))
-                    emit("%-12s  %-7s  %-5d" % (trigger, name, ports)
-                         + "".join("%6d" % r for r in row))
+             "%-7s  %-6s  %6s  %8s  %8s  %9s"
+             % ("Trigger", "Host", "All", "Minimum", "Maximum", "Segments"))
+        for (trigger, host), (results, segments, _, _) in zip(workload, outcomes):
+            emit("%-7s  %-6s  %5d%%  %7d%%  %7d%%  %9d"
+                 % (trigger, host, rate(results), rate(results[:1]), rate(results[1:]), segments))
+
+        emit("", "Line rate by frames a sequence, sequences back to back, 192 minimum or",
+             "48 maximum frames a port. Read port (host reads over the core cycles",
+             "from the first read to the last) and segments with both ports sending.", "",
+             "%-7s  %-6s  %-7s  %6s  %6s  %7s  %9s  %9s"
+             % ("Trigger", "Host", "Frames", "Length", "1 port", "2 ports", "Read port",
+                "Segments"))
+        for index, (trigger, host, name, length) in enumerate(rows):
+            one = outcomes[len(workload) + 2 * index]
+            two = outcomes[len(workload) + 2 * index + 1]
+            use = "%d%%" % (100 * two[2] // two[3]) if two[2] else "-"
+            emit("%-7s  %-6s  %-7s  %6d  %5d%%  %6d%%  %9s  %9d"
+                 % (trigger, host, name, length, rate(one[0]), rate(two[0]), use, two[1]))
         emit("", "PASS: pages and credits counted in every cycle, every run drained")
     except ModelError as error:
         emit("FAIL: " + str(error))
         status = 1
-    emit("run time %.0f s" % (time.time() - began))
+    emit("run time %.0f s on %d processes" % (time.time() - began, options.jobs))
     if options.output:
         with open(options.output, "w") as handle:
             handle.write("\n".join(lines) + "\n")

@@ -55,4 +55,4 @@ LINE_RATE_FLAGS ?=
 
 line-rate:
 	@mkdir -p $(MODEL_DIR)
-	$(PYTHON) model/line_rate.py $(LINE_RATE_FLAGS) --output $(MODEL_DIR)/line_rate.txt
+	$(PYTHON) model/line_rate.py --jobs $(MODEL_THREADS) $(LINE_RATE_FLAGS) --output $(MODEL_DIR)/line_rate.txt
