@@ -271,13 +271,19 @@ Each front end passes its frames to the core through a line FIFO of 16
 words. The core keeps up with both ports at full line rate, with frames of
 any size back to back, when at least six words (Idles or other primitives)
 separate an EOF from the next SOF, as a Fibre Channel transmitter sends
-them. The Specification derives the FIFO depth for this gap.
+them, and when the host serves descriptors and pages as section 3.7 gives.
+The Specification derives the FIFO depth for this gap.
 
 If a sender keeps to shorter gaps for long, a line FIFO can fill. The front
 end keeps one FIFO word for the end of the frame, so it then cuts the frame
 off (counted in ``x_ROLLBACK``) and ignores the rest of it. A frame whose
 first header word already finds no room is dropped by the front end and gets
-its R_RDY from it. Neither happens with the gaps given above.
+its R_RDY from it. Neither happens with the gaps given above, with one
+exception. In releases 1.1 and 1.2 the worst header stall (a segment cut,
+the other port's frame end and a final-descriptor read meeting one header)
+lets the budget of the Specification, section 11.1, count one word more than
+the depth, and the frame would then be cut off. No run has counted more than
+12 of the 15 words (run 016).
 
 
 3  Sequence assembly
@@ -390,9 +396,11 @@ rolled back, and credits are withheld until the conditions above hold again.
 A long sequence can fill the store before its last frame arrives. The core
 then delivers its committed data in parts. Let ``D`` be the pages in
 descriptors that are queued, being sent, or held by the host and not yet
-returned. A segment is cut when
+returned, and ``P`` the pages that the frames in flight have taken. A
+segment is cut when
 
-* ``(F - R) + D < 33``, and
+* ``F + D < 231 - P`` in release 1.2, or ``(F - R) + D < 33`` in release
+  1.1, and
 * an open entry has no frame in flight and holds at least one full page of
   committed data.
 
@@ -403,6 +411,15 @@ start offset of the entry moves on by 64 bytes for each page cut. The cut
 pages go out in a segment descriptor (``last`` low), and ``D`` grows by their
 number. Cuts are made one at a time and the condition is tested again after
 each.
+
+The two rules agree while no credit is withheld. With withheld credits the
+rule of release 1.1 waits for 33 pages more per credit, and the rule of
+release 1.2 does not. Since ``F``, ``D``, ``P`` and the committed pages of
+open chains add up to 256, release 1.2 cuts whenever the open chains hold
+more than 25 committed pages. While long sequences arrive on both ports,
+segment descriptors of release 1.2 therefore come sooner and more often than
+those of release 1.1, and each is shorter. The host must read and return
+their pages as section 3.7 gives, or the ports fall below line rate.
 
 3.6  End of a sequence
 ----------------------
@@ -427,6 +444,56 @@ out.
 
 The host returns every page of every descriptor, error and timeout
 descriptors included.
+
+3.7  Host service and line rate
+-------------------------------
+
+The senders keep line rate only while the host reads and returns pages fast
+enough, because pages that the host holds back cannot back credits (section
+3.4). Both ports of maximum frames at line rate need 528 reads in the 611
+core cycles of one frame on each port, 86% of the read port. The line rate
+that the cycle model of the block gives for maximum frames on both ports, in
+sequences of 1 to 16 frames, is given below for three kinds of host service
+(run 015).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Host service
+     - Release 1.1
+     - Release 1.2
+   * - Every descriptor taken as soon as it is offered, one read every cycle,
+       each page returned once read
+     - 89% to 100%
+     - 100%
+   * - Every page of a descriptor read before the next descriptor is taken,
+       each page returned once read
+     - 83% to 87%
+     - 86% to 87%
+   * - Every page of a descriptor read before the next descriptor is taken,
+       the pages returned once the whole descriptor is read
+     - 60% to 79%
+     - 77% to 79%
+
+The first kind is the host of the testbench, and with release 1.2 it holds
+line rate at 86% use of the read port. A host that reads every page of a
+descriptor before it takes the next leaves the read port idle while the
+chain walk of the next descriptor runs, 3 core cycles a page beyond its first
+8 pages, so it reaches at most 8 reads in 11 cycles. The host, not the
+trigger, then sets the line rate. A host that must keep up with long
+sequences on both ports should therefore take each descriptor as soon as it
+is offered, read a word every cycle and return each page as soon as it has
+read it.
+
+A descriptor holds at most the committed chain of one entry. With release
+1.2 a segment is cut once the open chains hold more than 25 committed pages,
+and a maximum frame adds at most 33 pages, so a chain that is cut at the
+frame end that takes it past 25 pages holds at most 58 pages. A cut that is
+delayed until the entry's next frame has started waits for that frame's end,
+and the chain then holds that frame as well. This bound is derived from the
+rule and was not measured, since the cycle model does not record descriptor
+sizes.
 
 
 4  Descriptor stream

@@ -136,15 +136,30 @@ Cycle  Action
 
 The context SRAM is single-port and serves, one access per cycle, the header
 reads, the commit writes, and the reads and writes of descriptors (the read
-of every final descriptor and the read and write of a segment cut). A cut's
-write goes first, then the frame ends with their commit writes, then a
-descriptor read, then the header reads, the older header first. A cut holds
-off header reads from its row read to its row write, so no frame can start on
-a chain while it is cut. An idle timeout makes no access of its own. It
-closes the entry, whose final descriptor then reads the row like any other.
-A header therefore waits at most for a cut (its read, two cycles of latency
-and its write) and one frame end after it, so the worst header stall is 5
-core cycles.
+of every final descriptor and the read and write of a segment cut). In the
+RTL of releases 1.1 and 1.2 a cut's write goes first, then the frame ends
+with their commit writes, then a descriptor start (the read of a final
+descriptor or of a cut), then the header reads, which the two ports take in
+turn. A cut holds off header reads from its row read to its row write, so no
+frame can start on a chain while it is cut. An idle timeout makes no access
+of its own. It closes the entry, whose final descriptor then reads the row
+like any other.
+
+A header of port B can therefore wait for the lookup of port A, whose turn it
+is, then for a cut (its read, two cycles of latency and its write), then for
+the frame end of port A, and then for the read of a final descriptor, which
+outranks it. The worst header stall is 7 core cycles by analysis of the RTL.
+The directed case of the segment run builds a cut, the other port's frame end
+in the cut's fifth cycle and then a final-descriptor read, and measured a
+stall of 6 cycles (run 016).
+
+A fix lets a descriptor read start only in a cycle in which no header waits,
+and header reads no longer give way to a descriptor start. A header then
+waits at most for the rest of a cut and one access of the other port, so the
+worst stall is 4 cycles, and the directed case measured 4 in simulation with
+the fix (run 016). The fix is not in the layout of release 1.2 (section 14),
+so the block of release 1.2 keeps the worst stall of 7 cycles, which section
+11.1 budgets.
 
 The pipeline reads the protocol state in cycles 0 to 3 and writes it later,
 so it keeps these rules.
@@ -316,25 +331,56 @@ committed frame, and the entry is freed.
 -----------------------------------
 
 A sequence is delivered when a frame with End_Sequence commits. Its entry is
-closed and a final descriptor is queued. A segment is cut only while
+closed and a final descriptor is queued. In release 1.2 a segment is wanted
+while
+
+``F + D < 231 - P``
+
+where ``F`` is the free pages, ``D`` the pages in queued or host-owned
+descriptors not yet returned, and ``P`` the pages that the frames in flight
+hold. The threshold of 231 = 7 x 33 pages is the backing of all six credits
+and one more, withheld credits included. In release 1.1 a segment is wanted
+while
 
 ``(F - R) + D < 33``
 
-where ``D`` is the pages in queued or host-owned descriptors not yet
-returned, and only from an open entry with no frame in flight and at least
-one full page. Of those entries, the one with the longest committed chain is
-cut at its last full page. The choice is made from the state two cycles
-after the last frame end, so that two ports ending their frames together are
-both weighed. Because every chain is placed from byte 0 of its first page, only the
-tail page can be part filled. The cut therefore takes every page but a part
-filled tail, the new head is the old tail (or the chain is empty), and the
-start offset moves on by 64 bytes per page cut. The cut is one row read and
-one row write.
+and the layout of release 1.1 still implements this rule. Release 1.2 is an
+ECO of that layout (section 14).
 
-Counting ``D`` as well as the unreserved free pages stops repeated cuts
-while returned pages are on their way. Leaving the reserve out of ``F``
-makes the trigger fire when the free pages are all backing held credits, as
-they are when one port is idle and the other sends a long sequence.
+A segment is cut only while the trigger wants one, and only from an open
+entry with no frame in flight and at least one full page. Of those entries,
+the one with the longest committed chain is cut at its last full page. The
+choice is made from the state two cycles after the last frame end, so that
+two ports ending their frames together are both weighed. Because every chain
+is placed from byte 0 of its first page, only the tail page can be part
+filled. The cut therefore takes every page but a part filled tail, the new
+head is the old tail (or the chain is empty), and the start offset moves on
+by 64 bytes per page cut. The cut is one row read and one row write.
+
+Counting ``D`` as well as the free pages stops repeated cuts while returned
+pages are on their way. Neither rule counts the backing of held credits as
+room, so the trigger fires when the free pages all back held credits, as
+they do when one port is idle and the other sends a long sequence.
+
+With ``W`` credits withheld, ``R = 33 x (6 - W) - P`` (section 5.2), so the
+rule of release 1.1 is ``F + D < 231 - 33 x W - P``. The two rules are equal
+while no credit is withheld, and with each withheld credit the rule of
+release 1.1 waits for 33 pages more. With the rule of release 1.1 the
+line-rate cycle model gives 92% of line rate for six-frame sequences and 89%
+for eight- and sixteen-frame sequences of maximum frames on both ports, and
+100% with the rule of release 1.2 (runs 009 and 015). The later cuts of the
+old rule leave longer chains, so the host reads and returns their pages
+later, and the releases fall behind (section 11.6).
+
+Only the trigger changes in release 1.2. The entry condition and the backing
+of a credit release (section 5.2, ``release_need`` and ``page_ok`` in the
+RTL) stay as they were, and the trigger has its own threshold. A cut only
+moves pages from an open chain to ``D`` and changes neither ``F`` nor ``R``,
+so the added cuts can only bring credit releases sooner. Writing the new
+trigger as the old one with all seven credits counted (``held_after`` fixed
+at 7) would also move the backing of a release, and in the
+interleaved-sequence case of the segment run it would stop port B within
+three frames (Design review, finding DR15).
 
 5.5  Exchange table
 -------------------
@@ -729,22 +775,42 @@ given in the Integration notes.
 The line FIFO must never overflow, since the line cannot be stopped. The
 write side writes one word per line cycle (9.411 ns) and the read side reads
 one word per core cycle (8.368 ns), 9/8 faster. The depth follows from the
-longest time in which words arrive but cannot be read.
+longest time in which words arrive but cannot be read. The terms are given
+below for the worst header stall of the RTL of releases 1.1 and 1.2 (7
+cycles), for the stall that the directed case measured (6 cycles) and for
+the header-stall fix (4 cycles), all of section 3.
 
-==============================================================  ============
-Term                                                            Core cycles
-==============================================================  ============
-Read pause in cycles 1 to 3 of the header pipeline              3
-Worst header stall (section 3)                                  5
-Wait for a free page                                            1
-Write pointer synchronizer (two flops and the sampling phase)   3
-Total                                                           12
-==============================================================  ============
+==============================================================  ========  ========  =======
+Term (core cycles)                                              Analysis  Measured  Fix
+==============================================================  ========  ========  =======
+Read pause in cycles 1 to 3 of the header pipeline              3         3         3
+Worst header stall (section 3)                                  7         6         4
+Wait for a free page                                            1         1         1
+Write pointer synchronizer (two flops and the sampling phase)   3         3         3
+Total                                                           14        13        11
+==============================================================  ========  ========  =======
 
-In 12 core cycles (100.4 ns) at most 11 words arrive. The write side sees the
-read pointer up to 3 line cycles late, so it counts up to 14 words in use,
-and it keeps one word for the frame's end word, which makes 15. A depth of
-16 (a power of two for the Gray pointers) leaves 1 word of margin.
+The words that arrive in that time are counted in the next table. The write
+side sees the read pointer up to 3 line cycles late, and it keeps one word
+for the frame's end word. The depth is 16, a power of two for the Gray
+pointers.
+
+============================================  ========  =========  =========
+Item                                          Analysis  Measured   Fix
+============================================  ========  =========  =========
+Time of the total                             117.2 ns  108.8 ns   92.0 ns
+Words that arrive in it, at most              13        12         10
+Words counted by the write side               16        15         13
+With the end word                             17        16         14
+Margin against the depth of 16                -1        0          2
+============================================  ========  =========  =========
+
+The RTL of releases 1.1 and 1.2 therefore keeps no margin, and the worst
+case of the budget exceeds the depth by one word. The worst level that the
+write side counted is 12 of 15 words in the directed case of the segment run
+(run 016), and at most 11 in every other run (runs 014 and 016). An RTL
+assertion of release 1.2 checks that the write side never counts more than
+15 words. It has not fired in any run.
 
 The wait for a free page adds to the header terms, because the first payload
 word after the header can need a new page. The page bus carries one page a
@@ -756,29 +822,29 @@ ready queue empty is cut off instead of waiting (section 5.7). A wait for the
 free list could last 6 core cycles. The other port takes the page of the
 first pop, the next pop comes 4 cycles later and yields to that port's
 rollback splice, and its page is granted a cycle after the pop. The FIFO
-cannot take that, since a wait of 3 cycles already lets 13 words arrive in
-14 core cycles (117.2 ns), one word more than the depth allows. An RTL
-assertion checks that no port waits more than 1 cycle.
+cannot take that, since every further cycle of wait lets up to one more word
+arrive. An RTL assertion checks that no port waits more than 1 cycle.
 
 A port that waits one cycle behind the other port and then finds the ready
 queue empty is cut off in the next cycle, so its reads pause for 2 cycles.
 The RTL assertion does not count the cut-off cycle as a wait. This happens
 only when backing runs short after a line reset (section 5.7), and the
-reset_line run of run 010 met it. With the worst header stall the pause is
-then 13 core cycles (108.8 ns), in which up to 12 words arrive, so the write
-side counts 16 words with the end word: the whole depth, with no margin.
-The 1 word of margin above therefore holds only while backing holds.
+reset_line run of run 010 met it. The read pause is then one cycle longer,
+which adds one word to each column above: 18 words with the end word by
+analysis, 17 for the measured stall and 15 with the fix, which then keeps 1
+word of margin.
 
-The backlog of one header does not carry into the next frame. Between frames
-at least 8 line cycles pass without a FIFO write (the SOF, the CRC word and
-six primitives), and in them the core reads 9 words. A minimum frame needs
-at most 7 reads, 3 cycles of pause, 5 of stall and 1 of page wait, 16 core
-cycles or 133.9 ns, against the 15 line cycles (141.2 ns) that it takes on
-the line. During payload each packer has a 64-bit register and loses at most
-one cycle to the other port at the write port, while it needs two reads to
-fill its next word, so the FIFO reads do not pause for the write port. The
-workload run, both ports at line rate with maximum frames, takes every frame
-without a cut-off.
+Between frames at least 8 line cycles pass without a FIFO write (the SOF, the
+CRC word and six primitives), and in them the core reads 9 words. A minimum
+frame needs at most 7 reads, 3 cycles of pause, 7 of stall and 1 of page
+wait, 18 core cycles or 150.6 ns, against the 15 line cycles (141.2 ns) that
+it takes on the line, so the backlog of one header can carry into the next
+frame. With the fix it needs 15 core cycles (125.5 ns), and the backlog
+clears within the frame. During payload each packer has a 64-bit register
+and loses at most one cycle to the other port at the write port, while it
+needs two reads to fill its next word, so the FIFO reads do not pause for
+the write port. The workload run, both ports at line rate with maximum
+frames, takes every frame without a cut-off.
 
 11.2  Header-to-store latency
 -----------------------------
@@ -861,21 +927,23 @@ Step                                                       Time
 =========================================================  ==============
 End word written into the line FIFO                        2 line cycles
 Write pointer synchronizer                                 3 core cycles
-Header pipeline pause and worst stall before the end word  8 core cycles
+Header pipeline pause and worst stall before the end word  10 core cycles
 Commit and release decision                                2 core cycles
 Released count synchronizer and R_RDY flop                 4 line cycles
-Total                                                      18 line cycles
+Total                                                      20 line cycles
 =========================================================  ==============
 
-The bound of 32 line cycles leaves 14 line cycles over this estimate, and
-the sender's limit of 36 leaves 4 more.
+The stall is the worst of section 3 (7 cycles). The bound of 32 line cycles
+leaves 12 line cycles over this estimate, and the sender's limit of 36
+leaves 4 more.
 
-With maximum frames the pages, not the turnaround, set the pace. Let ``C``
-be the committed pages of open chains. The free pages, ``C``, ``D`` and the
+With maximum frames the pages, not the turnaround, set the pace. Let ``C`` be
+the committed pages of open chains. The free pages, ``C``, ``D`` and the
 pages of frames in flight add up to 256, so ``F - R = 58 + 33 W - C - D``. A
-release therefore needs ``C + D <= 25 + 33 W``, and a segment is cut while
-``C > 25 + 33 W``. The figures for both ports sending 2,112-byte frames are
-given below.
+release therefore needs ``C + D <= 25 + 33 W``. With the trigger of release
+1.1 a segment is cut while ``C > 25 + 33 W``, and with that of release 1.2
+while ``C > 25``, whatever ``W`` (section 5.4). The figures for both ports
+sending 2,112-byte frames are given below.
 
 =============================================  ======================================
 Item                                           Value
@@ -896,9 +964,12 @@ commit. In the four-frame sequences of the workload run, the end of every
 frame but the last cuts the longest chain, so a final descriptor holds at
 most two frames of its port. This keeps the releases ahead of the senders
 when the host returns each page as soon as it has read it, which the
-workload run measures. Longer sequences of maximum frames on both ports at
-once leave longer chains for the final descriptors, because the trigger
-fires later as ``W`` grows, and they can run below line rate.
+workload run measures. With the trigger of release 1.1, longer sequences of
+maximum frames on both ports at once leave longer chains for the final
+descriptors, because the trigger fires later as ``W`` grows, and they run
+below line rate (section 5.4). The trigger of release 1.2 cuts at the same
+25 pages whatever ``W``, and the cycle model gives line rate for sequences
+of 1 to 16 frames with the host of the testbench (run 015).
 
 
 12  Protocol models
@@ -913,9 +984,14 @@ minutes.
 
 The message model covers the line, the core and the host: frame start,
 payload words, good or bad end, R_RDY, descriptor and page return. It has 2
-ports with 1 credit each, 2 exchange entries and a pool of 5 pages of 2
-words, one page beyond the backing of both credits, so every sequence of
-more than one frame needs a segment. It includes a frame in flight while a
+ports with 1 credit each, 2 exchange entries and a pool of 8 pages of 2
+words, and it takes the segment trigger of release 1.2 (section 5.4). With 5
+pages, the pool of release 1.1, the pool lies below that trigger's
+threshold at this size (3 x 2 pages), so the trigger would always be on.
+At 7 pages a chain that can be cut always holds 2 pages, and the trigger is
+on whenever a cut is possible. 8 pages is the smallest pool at which the
+model reaches a state with a cut possible and no segment wanted (run 015),
+and a constant of the model selects the trigger of release 1.1. It includes a frame in flight while a
 segment is cut, a line reset and a core reset. A message that a state does
 not expect is an error. It checks credit conservation, page ownership, the
 order of data in every descriptor, and that from every state the traffic
@@ -925,23 +1001,26 @@ to help.
 The pipeline model follows the header pipeline cycle by cycle, with 2 ports,
 2 entries and 3 numbered pages. It holds the exchange table flops, the
 context SRAM with one access a cycle and the page links, and it keeps only
-the stalls and bypasses of section 3. It checks that no row read overtakes a
-pending write of the same row, that every page a descriptor takes belongs to
-its chain, that no header waits more than the budget, and that the pipeline
-can always drain. What each model leaves out is listed with the models.
+the stalls and bypasses of section 3, with header reads served older first as
+the first form of section 3 gave, not in turn as the RTL serves them. It
+checks that no row read overtakes a pending write of the same row, that every
+page a descriptor takes belongs to its chain, that no header waits more than
+the budget, and that the pipeline can always drain. What each model leaves
+out is listed with the models.
 
 12.2  What the models found
 ---------------------------
 
-Both models pass on the rules of sections 3 and 5. The results of the last
-run are given in the following table.
+Both models pass on the rules of sections 3 and 5. The results of run 015
+are given in the following table. The message model of release 1.1, with 5
+pages and the trigger of release 1.1, had 678,289 states.
 
-==========  ==========================================  ========  =====  ======
-Model       Size                                        States    Time   Result
-==========  ==========================================  ========  =====  ======
-Message     2 ports, 1 credit each, 2 entries, 5 pages  678,289   33 s   pass
-Pipeline    2 ports, 2 entries, 3 pages                 494,834   114 s  pass
-==========  ==========================================  ========  =====  ======
+==========  ==========================================  =========  ======  ======
+Model       Size                                        States     Time    Result
+==========  ==========================================  =========  ======  ======
+Message     2 ports, 1 credit each, 2 entries, 8 pages  2,169,610  102 s   pass
+Pipeline    2 ports, 2 entries, 3 pages                 494,834    103 s   pass
+==========  ==========================================  =========  ======  ======
 
 The message model found no counterexample to the credit, page, segment and
 rollback rules. Run against the earlier forms of three rules, it fails
@@ -966,13 +1045,13 @@ descriptors are served one at a time). No header waited more than 2 cycles
 in the model.
 
 Reading the RTL beside the models showed where it differed from the first
-form of these documents: a cut can stall a header for 5 cycles, not 4
-(section 11.1 now budgets 5), final descriptors of different sequences
-leave lowest entry first (the Interface now promises order only within a
-sequence), returned pages join the free list at its tail, and the
-part-filled tail flag was missing from the list of entry flops. The wait for
-a free page was missing from the line FIFO budget (section 11.1 now bounds
-it).
+form of these documents: a cut can stall a header for 5 cycles, not 4 (a
+later reading found 7, which section 3 now gives), final descriptors of
+different sequences leave lowest entry first (the Interface now promises
+order only within a sequence), returned pages join the free list at its tail,
+and the part-filled tail flag was missing from the list of entry flops. The
+wait for a free page was missing from the line FIFO budget (section 11.1 now
+bounds it).
 
 
 13  Spare cells
@@ -1010,24 +1089,24 @@ Buffer                      1,524   -      1
 
 The cells of one cluster are given in the next table.
 
-=================  ====  ==================================================
-Cell               Kind  Reason
-=================  ====  ==================================================
-sg13g2_dfrbpq_1    dff   4 flops, the largest share; a fix often adds a
-                         pipeline stage or a state bit
-sg13g2_a22oi_1     aoi22 2, the most common gate of the netlist
-sg13g2_a21oi_1     aoi21 1
-sg13g2_o21ai_1     oai21 2, the inverse function of the AOIs
-sg13g2_nand2_1     nand2 2, which also build wider NANDs, ANDs and ORs
-sg13g2_nor2_1      nor2  1
-sg13g2_xor2_1      xor2  1, for a parity, compare or counter bit
-sg13g2_xnor2_1     xnor2 1
-sg13g2_mux2_1      mux2  1; synthesis maps multiplexers to AOIs, but a fix
-                         that selects between two values needs one cell
-sg13g2_inv_2       inv   2
-sg13g2_buf_4       buf   1, strong enough to drive a net across the
-                         cluster's neighbourhood (320 um, section 13.2)
-=================  ====  ==================================================
+=================  =====  ==================================================
+Cell               Kind   Reason
+=================  =====  ==================================================
+sg13g2_dfrbpq_1    dff    4 flops, the largest share; a fix often adds a
+                          pipeline stage or a state bit
+sg13g2_a22oi_1     aoi22  2, the most common gate of the netlist
+sg13g2_a21oi_1     aoi21  1
+sg13g2_o21ai_1     oai21  2, the inverse function of the AOIs
+sg13g2_nand2_1     nand2  2, which also build wider NANDs, ANDs and ORs
+sg13g2_nor2_1      nor2   1
+sg13g2_xor2_1      xor2   1, for a parity, compare or counter bit
+sg13g2_xnor2_1     xnor2  1
+sg13g2_mux2_1      mux2   1; synthesis maps multiplexers to AOIs, but a fix
+                          that selects between two values needs one cell
+sg13g2_inv_2       inv    2
+sg13g2_buf_4       buf    1, strong enough to drive a net across the
+                          cluster's neighbourhood (320 um, section 13.2)
+=================  =====  ==================================================
 
 A cluster thus holds 18 spare cells. The wider NAND, NOR, AND and OR
 functions are built from the NAND2, NOR2 and inverters.
@@ -1096,7 +1175,8 @@ Largest register distance to a cluster      315.1 um (bound 320 um)
 
 ``make handoff`` writes the list of every spare and tie cell with its cell,
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make
-signoff`` holds the layout to this section.
+signoff`` holds the layout to this section. The layout of release 1.2 holds
+the same spares, since its ECO uses none (section 14.3).
 
 13.6  Metal-only change
 -----------------------
@@ -1112,3 +1192,56 @@ ports, pin shapes and outline of the released layout. The Integration
 notes, section 10, give the commands, and run 013 is a trial of the flow
 with a change of no function.
 
+
+14  Release 1.2: segment trigger ECO
+====================================
+
+14.1  Change
+------------
+
+Release 1.2 changes the segment trigger of section 5.4 and nothing else of
+the function. It is made as a functional ECO on the layout of release 1.1.
+The RTL, testbench and flow of release 1.1 are kept, and the build applies
+the change as a patch to a copy of the RTL and testbench. The patched
+netlist is the reference of the ECO.
+
+14.2  Metal-only attempt
+------------------------
+
+A metal-only patch on the spare cells of section 13 was tried first (run
+017). The new logic of the trigger is 61 gates, or 68 when it is mapped onto
+the cell types of the spare clusters. It took 68 spares in 13 clusters, up to
+594 um from their inputs. Flow timing at the slow aged corner gave a setup
+slack of -9.630 ns on the trigger register, against +2.352 ns before the
+change, and 133 transition, load and fanout violations, with transitions up
+to 2.01 ns. The change was therefore not made on the spares.
+
+14.3  All-layer ECO
+-------------------
+
+The change is made as an all-layer ECO (run 018). The fan-in of the changed
+register is taken from the synthesized netlist of the patched RTL back to
+nets that the layout already has, and its 61 gates are added as cells placed
+beside their inputs. Every cell of release 1.1 is locked in its place, the
+clock tree is kept, repair sizes and buffers only the added logic and the
+nets that it touches, and only the touched nets are routed again. No spare
+cell is used, and no flop is added.
+
+``scripts/eco_cone.py`` finds the registers whose next state differs by
+random simulation of both netlists, and writes the new logic as the edit
+list ``eco/segment_trigger.eco``. ``flow/cell_eco.tcl`` applies the list to
+the final database of release 1.1, and ``flow/eco_timing.tcl`` reports the
+changed paths. The equivalence check of the sign-off command proves the ECO
+layout's netlist equal to the patched design. The commands are given in the
+Integration notes, section 12.
+
+14.4  Header-stall fix
+----------------------
+
+The header-stall fix of section 3 is not part of release 1.2. It changes
+the next state of 437 registers, because every lookup grant and every line
+FIFO read follows it. As an all-layer ECO copied from the patched netlist it
+took 1,523 cells with repair and missed flow setup by 0.704 ns, on paths
+through the exchange match into the ``entry_pages`` registers of
+``u_xchg`` (run 018). It is left for a later release with new base masks,
+and release 1.2 keeps the line FIFO budget of section 11.1 without margin.
