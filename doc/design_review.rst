@@ -481,3 +481,107 @@ findings below were made. Results are those of the runs named.
        for the current trigger and 100% for the all-credits trigger; the
        94% is not reproduced
 
+
+6  Findings on the segment trigger change (release 1.2)
+=======================================================
+
+The change of the segment trigger was read once against the requirements,
+the Specification, the RTL, the cycle model and the release 1.1 netlist,
+before any simulation. The trigger rule itself holds: it equals the rule of
+release 1.1 while no credit is withheld, and a cut moves pages from open
+chains to the host's count without raising their sum, so credit releases
+can only come sooner. The findings below were made. Results are those of
+the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR15
+     - Written as ``release_need`` with ``held_after`` fixed at 7, the
+       change also moves ``page_ok``: every credit release then needs the
+       open chains and host pages to hold at most 25 pages. In the
+       interleaved-sequence case of the segment run, 26 part-filled tail
+       pages that no cut can take stop port B within three frames, until
+       idle timeouts free pages. An eight-frame case alone passes with
+       this fault.
+     - high
+     - The trigger has its own threshold, 231 less the pages of the frames
+       in flight. ``release_need``, ``page_ok`` and the entry condition do
+       not change (Specification, section 5.4).
+     - The whole bench, the interleaved-sequence case included, on the
+       patched RTL, on the ECO's synthesized netlist and on its final
+       netlist; equivalence of the final netlist with the resynthesized
+       patched RTL.
+     - pass: runs 016 and 019, 12 of 12 runs on the RTL and on both
+       netlists, equivalence proved
+   * - DR16
+     - The trigger flop's cone is 236 cells over 27 levels. A metal-only
+       patch needs about 13 XOR functions and 8 carry gates; the three
+       clusters within 300 um of the compare hold 6 XOR or XNOR cells, and
+       the next lie 406 to 473 um away. A hand estimate puts the patched
+       arc at 7.9 ns with aging and OCV against 8.1 ns.
+     - medium
+     - The metal-only patch is judged by flow timing and slew of the edited
+       layout before any sign-off run. If it misses, the change is an
+       all-layer ECO that keeps every untouched cell's place and the clock
+       tree.
+     - Metal-only attempt with flow timing at the slow aged corner
+       (``make trigger-spare-trial``); the all-layer ECO stage and the
+       sign-off run of its configuration with its ``[frozen]`` section.
+     - metal-only: fail, run 017, -9.630 ns and 133 limit violations with
+       68 spares in 13 clusters; all-layer: pass, run 018, +1.237 ns on
+       the trigger path, 61 cells added, none moved
+   * - DR17
+     - The worst header stall is 6 core cycles, not the 5 of the line FIFO
+       budget: a segment cut, the other port's frame end in the cut's fifth
+       cycle, then a final-descriptor read that outranks header reads.
+       After a line reset with backing short, 13 words can arrive against
+       the depth. The new trigger cuts about twice as often.
+     - high
+     - A directed bench case builds the sequence and measures the stall
+       and the FIFO level. The RTL serves the ports' header reads in turn
+       and lets a descriptor start outrank them, so the stall reaches 7 by
+       analysis. The fix, a descriptor read only in a cycle in which no
+       header waits, gives 4 (``eco/header_stall.patch``). It changes the
+       next state of 437 registers and as an all-layer ECO missed setup by
+       0.704 ns, so it is not in release 1.2. Section 11.1 is computed for
+       7, 6 and 4 cycles.
+     - Directed case at the end of the segment run, with the probes of
+       ``make bench-sim``, on the 1.1 RTL, the 1.2 RTL and the 1.2 RTL with
+       the fix; an RTL assertion on the FIFO level.
+     - open: run 016, stall 6 on both RTLs (bound 5), FIFO level 12 of 15;
+       4 with the fix; listed in signoff/pending
+   * - DR18
+     - The 100% line rate rests on the host as the bench models it:
+       descriptors taken at once, one read every cycle, each page returned
+       once read. Both ports of maximum frames need 86% of the read port;
+       a host that reads all pages of a descriptor before it takes the next
+       falls to about 80%.
+     - medium
+     - The Interface and the Integration notes state the host service that
+       line rate needs, with the figure for the slower host.
+     - Line-rate cycle model with both host patterns and both triggers
+       (``make line-rate``).
+     - pass: run 015, 100% with the bench's host and the 1.2 trigger; 86
+       to 87% for the slower host (83 to 87% with the 1.1 trigger), 77 to
+       79% if it also returns pages only after the whole descriptor
+   * - DR19
+     - The message model's pool of 5 pages lies below the new trigger's
+       threshold at its size (3 x 2), so the trigger is always on there,
+       and a rerun cannot test the threshold. 7 pages is named as the
+       smallest pool that separates the triggers.
+     - low
+     - The message model runs with the new trigger at the smallest pool
+       that separates the triggers, with a cover point for a state in
+       which a cut is possible and no segment is wanted.
+     - ``make model`` with the 1.2 trigger at 5, 7, 8, 9 and 10 pages.
+     - pass: run 015, 8 pages (at 7 a cuttable chain always holds 2 pages,
+       so the trigger is on whenever a cut is possible); 2,169,610 states
+       in 102 s
