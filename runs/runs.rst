@@ -151,3 +151,48 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 49,046 cells with 702 spares, 56.7%, die 4.098 mm2; SIGNOFF PASS
+   * - 015
+     - a18f380
+     - line-rate and message models, both triggers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.2 trigger 100% for every sequence length with the bench's host; message model 2,169,610 states at 8 pages, pass
+   * - 016
+     - d2fcbee
+     - testbench on the 1.1 and 1.2 RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - long_sequence 89% (1.1) and 100% (1.2); header stall 6 cycles on both, 4 with the fix
+   * - 017
+     - d2fcbee
+     - metal-only attempt on the 1.1 layout
+     - -9.630
+     - -9.630
+     - +0.088
+     - \-
+     - 0
+     - 68 spares in 13 clusters; 133 transition, load and fanout violations; ruled out
+   * - 018
+     - d2fcbee
+     - ECO with added cells on the 1.1 layout
+     - +0.429
+     - 0.000
+     - +0.088
+     - \-
+     - 0
+     - 61 cells added, none moved; trigger path +1.237 ns; header-stall fix as ECO -0.704 ns with 1,523 cells
+   * - 019
+     - d2fcbee
+     - whole sign-off of the ECO configuration
+     - +0.412
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 29 checks pass; frozen (except) and record fail, both mended in the configuration
