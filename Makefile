@@ -84,3 +84,4 @@ help:
 	@echo "make trigger-eco     the segment trigger ECO on the release 1.1 layout"
 	@echo "make trigger-bench   the patched bench through the sign-off command"
 	@echo "make trigger-spare-trial  the metal-only attempt of the change on the spares"
+	@echo "make trigger-picture the picture of the ECO layout, doc/fcrx_layout_1_2.png"
