@@ -527,11 +527,13 @@ $(HANDOFF_DIR)/fcrx_spares.txt: $(FINISH_DIR)/6_final.odb scripts/spare_check.tc
 	  || { tail -5 $(FINISH_DIR)/spare_list.log; exit 1; }
 	@grep '^spare_check:' $(FINISH_DIR)/spare_list.log
 
-picture: doc/fcrx_layout.png
+PICTURE_PNG := doc/fcrx_layout.png
+
+picture: $(PICTURE_PNG)
 
 # Cells by unit and macros from the layout tool, trunks from the DEF, drawn
 # by KLayout
-doc/fcrx_layout.png: $(FINISH_DIR)/6_final.odb flow/picture.tcl flow/picture.py
+$(PICTURE_PNG): $(FINISH_DIR)/6_final.odb flow/picture.tcl flow/picture.py
 	PICTURE_DEF=$(FINISH_DIR)/6_final.def PICTURE_SHAPES=$(FINISH_DIR)/picture_shapes.txt \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(FINISH_DIR)/picture.log; exit 1; }
@@ -749,7 +751,8 @@ TRIGGER_VIEWS    := FINAL_DB=$(TRIGGER_LAYOUT)/7_eco.odb FINISH_DIR=$(TRIGGER_DI
                     CHECK_LEF=$(TRIGGER_DIR)/handoff/fcrx.lef
 
 .PHONY: trigger-src trigger-synth trigger-edits trigger-spare-trial trigger-eco trigger-handoff \
-        trigger-own-checks trigger-bench trigger-bench-sim trigger-ci trigger-probes-bad header-stall-sim
+        trigger-own-checks trigger-picture trigger-bench trigger-bench-sim trigger-ci trigger-probes-bad \
+        header-stall-sim
 
 # Patched copy; the copy's design.json names the copy's files
 trigger-src: $(TRIGGER_SRC)/design.json
@@ -848,6 +851,10 @@ $(TRIGGER_LAYOUT)/7_eco.odb: $(TRIGGER_LAYOUT)/inputs.sha256
 	  $(LAYPNR) -exit flow/eco_timing.tcl > $(TRIGGER_LAYOUT)/timing.log 2>&1 \
 	  || { tail -5 $(TRIGGER_LAYOUT)/timing.log; exit 1; }
 	@grep -h '^eco_timing:' $(TRIGGER_LAYOUT)/timing.log
+
+# Picture of the ECO layout, with the added cells marked
+trigger-picture: $(TRIGGER_LAYOUT)/7_eco.odb
+	$(MAKE) --no-print-directory picture $(TRIGGER_VIEWS) PICTURE_PNG=doc/fcrx_layout_1_2.png
 
 # Hand-off views and own checks of the ECO layout
 trigger-handoff: $(TRIGGER_LAYOUT)/7_eco.odb
