@@ -196,3 +196,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 29 checks pass; frozen (except) and record fail, both mended in the configuration
+   * - 020
+     - f65e87e
+     - release run of 1.2: ``make signoff`` and ``--release`` on a clean clone
+     - +0.412
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1.1 rebuilt with run 014's DEF, SIGNOFF PASS; ECO 61 cells, SIGNOFF PASS (30 checks) and with ``--release`` (31)
