@@ -519,7 +519,7 @@ the runs named.
        patched RTL, on the ECO's synthesized netlist and on its final
        netlist; equivalence of the final netlist with the resynthesized
        patched RTL.
-     - pass: runs 016 and 019, 12 of 12 runs on the RTL and on both
+     - pass: runs 016, 019 and 020, 12 of 12 runs on the RTL and on both
        netlists, equivalence proved
    * - DR16
      - The trigger flop's cone is 236 cells over 27 levels. A metal-only
@@ -537,7 +537,8 @@ the runs named.
        sign-off run of its configuration with its ``[frozen]`` section.
      - metal-only: fail, run 017, -9.630 ns and 133 limit violations with
        68 spares in 13 clusters; all-layer: pass, run 018, +1.237 ns on
-       the trigger path, 61 cells added, none moved
+       the trigger path, 61 cells added, none moved; run 020, +1.474 ns on
+       the trigger path in sign-off, SIGNOFF PASS with the frozen check
    * - DR17
      - The worst header stall is 6 core cycles, not the 5 of the line FIFO
        budget: a segment cut, the other port's frame end in the cut's fifth
@@ -557,7 +558,8 @@ the runs named.
        ``make bench-sim``, on the 1.1 RTL, the 1.2 RTL and the 1.2 RTL with
        the fix; an RTL assertion on the FIFO level.
      - open: run 016, stall 6 on both RTLs (bound 5), FIFO level 12 of 15;
-       4 with the fix; listed in signoff/pending
+       4 with the fix; run 020 measured stall 6 and level 12 again on the
+       1.2 RTL; listed in signoff/pending
    * - DR18
      - The 100% line rate rests on the host as the bench models it:
        descriptors taken at once, one read every cycle, each page returned
