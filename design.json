@@ -77,6 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=long_sequence",
       "+test=dsc_stall",
       "+test=errors",
       "+test=table",

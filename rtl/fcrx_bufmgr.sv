@@ -474,14 +474,20 @@ module fcrx_bufmgr
   //  Segment trigger and status
   // ==========================================================================
 
-  // Segments are needed while the unreserved free pages plus the pages held
-  // by the host are short of one frame's 33.
+  // Segments are needed while the free pages plus the pages held by the
+  // host are short of the backing of all six credits and one more, withheld
+  // credits included. Counting the withheld credits keeps cuts going while
+  // both ports send long sequences. release_need is left to the releases.
+  logic [9:0] segment_need;
+
+  assign segment_need = 10'd231 - 10'(frame_pages[0]) - 10'(frame_pages[1]);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       segment_needed <= 1'b0;
       st_free_pages  <= 9'd256;
     end else begin
-      segment_needed <= (free_total + 10'(host_pages)) < release_need;
+      segment_needed <= (free_total + 10'(host_pages)) < segment_need;
       st_free_pages  <= free_total[8:0];
     end
   end

@@ -103,6 +103,13 @@ module fcrx_line_fifo
 
   assign write_level = write_pointer - from_gray(read_gray_write);
 
+  // The level counted here never passes the depth less one. The read pointer
+  // synchronizer is reset with the line while the write pointer is not, so the
+  // level is checked only from the third cycle after a line reset.
+  assert property (@(posedge write_clk) disable iff (!write_rst_n || write_clear)
+    ($past(write_rst_n, 1) && $past(write_rst_n, 2))
+    |-> (write_level < POINTER_BITS'(LINE_FIFO_DEPTH)));
+
   // ==========================================================================
   //  Read side
   // ==========================================================================

@@ -84,6 +84,14 @@ module fcrx_port_frame
   assign stop_forward = forwarding && frame_stop;
   assign end_write    = (commit_cut || stop_forward) && words_written;
 
+  // The line FIFO budget keeps at least one word of margin below the limit
+  // at every commit, so compliant traffic is never cut off for lack of room
+  // (DR20). The read pointer synchronizer restarts with the line, so the
+  // check waits two cycles after a line reset.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 1) && $past(rst_n, 2) && commit && !too_long)
+    |-> (fifo_used < DATA_LEVEL_LIMIT));
+
   // Credit events
   assign sof_accepted  = is_sof && !credit_full;
   assign frame_dropped = (commit_cut || stop_forward) && !words_written;

@@ -418,8 +418,10 @@ module fcrx_seq
   // ==========================================================================
 
   // One context SRAM access a cycle: a segment's row write first, then frame
-  // ends, then descriptor reads, then lookups. A segment blocks lookups from
+  // ends, then lookups, then descriptor reads. A segment blocks lookups from
   // its row read to its row write, so no frame can start on the cut chain.
+  // A descriptor starts only in a cycle in which no header waits. A header
+  // then waits at most for the rest of a cut and one access of the other port.
   logic                  d1_valid;
   logic                  d1_segment;
   logic [ENTRY_BITS-1:0] d1_index;
@@ -435,6 +437,7 @@ module fcrx_seq
   logic                  desc_segment;
   logic                  segment_go;
   logic [2:0]            segment_guard;
+  logic [5:0]            cut_spacing;
   logic                  end_last;
   logic                  lookup_last;
 
@@ -455,7 +458,8 @@ module fcrx_seq
   assign segment_go = segment_needed
                     & segment_candidate
                     & segment_eligible
-                    & (segment_guard == 3'd0);
+                    & (segment_guard == 3'd0)
+                    & (cut_spacing == 6'd0);
 
   assign desc_start = ~hold
                     & ~dsc_req_valid
@@ -463,7 +467,8 @@ module fcrx_seq
                     & ~d2_valid
                     & ~d3_valid
                     & (final_pending | segment_go)
-                    & ~(|end_grant);
+                    & ~(|end_grant)
+                    & ~(|lookup_request);
 
   assign desc_segment = ~final_pending;
 
@@ -471,7 +476,7 @@ module fcrx_seq
   // does not wait for the slot decision.
   logic lookup_allowed;
 
-  assign lookup_allowed = ~segment_busy & ~desc_start & (end_grant == 2'b00);
+  assign lookup_allowed = ~segment_busy & (end_grant == 2'b00);
   assign lookup_port    = lookup_request[1] & (~lookup_request[0] | ~lookup_last);
   assign lookup_valid   = lookup_allowed & (|lookup_request);
 
@@ -684,6 +689,7 @@ module fcrx_seq
       d3_valid      <= 1'b0;
       dsc_req_valid <= 1'b0;
       segment_guard <= '0;
+      cut_spacing   <= '0;
     end else begin
       d1_valid <= desc_start;
       d2_valid <= d1_valid;
@@ -702,6 +708,14 @@ module fcrx_seq
         segment_guard <= 3'd2;
       end else if (segment_guard != 3'd0) begin
         segment_guard <= segment_guard - 3'd1;
+      end
+
+      // Cuts start at least 64 cycles apart, so that no frame's header and
+      // end words, nor those of the next frame, wait for two cuts (DR20)
+      if (desc_start & desc_segment) begin
+        cut_spacing <= 6'd63;
+      end else if (cut_spacing != 6'd0) begin
+        cut_spacing <= cut_spacing - 6'd1;
       end
     end
   end
@@ -778,6 +792,24 @@ module fcrx_seq
        && $past(head_payload[p] & ~abort[p] & ~drop[p] & ~alloc_wait[p] & ~no_page[p], 2)
        && $past(pack_ready[1 - p], 1))
       |-> (store_write_valid && store_write_page == $past(pay_page[p], 2)));
+  end
+
+  // ==========================================================================
+  //  Header stall
+  // ==========================================================================
+
+  // A header that has waited 4 cycles for its row read is granted in the
+  // next cycle. The line FIFO depth counts on this bound.
+  logic [1:0] header_waiting;
+
+  assign header_waiting = lookup_request & ~lookup_grant;
+
+  for (genvar p = 0; p < 2; p++) begin : g_stall
+    assert property (@(posedge core_clk) disable iff (!core_ready)
+      (lookup_request[p]
+       && $past(header_waiting[p], 1) && $past(header_waiting[p], 2)
+       && $past(header_waiting[p], 3) && $past(header_waiting[p], 4))
+      |-> lookup_grant[p]);
   end
 
 endmodule
