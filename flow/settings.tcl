@@ -74,19 +74,28 @@ set scan_twins {
 #  Spare cells
 # ------------------------------------------------------------------------------
 
-# Mix of one cluster: kind, cell, count (Specification, section 13)
+# Mix of one cluster: kind, cell, count (Specification, section 13). The
+# kit has no adder cell, so a sum bit takes two XOR or XNOR cells and a carry
+# an AOI or OAI; an AOI21 or OAI21 with one input tied also makes a NOR2 or
+# NAND2.
 set spare_mix {
-  dff    sg13g2_dfrbpq_1  4
-  aoi22  sg13g2_a22oi_1   2
+  dff    sg13g2_dfrbpq_1  5
+  xor2   sg13g2_xor2_1    3
+  xnor2  sg13g2_xnor2_1   3
   aoi21  sg13g2_a21oi_1   1
-  oai21  sg13g2_o21ai_1   2
-  nand2  sg13g2_nand2_1   2
-  nor2   sg13g2_nor2_1    1
-  xor2   sg13g2_xor2_1    1
-  xnor2  sg13g2_xnor2_1   1
-  mux2   sg13g2_mux2_1    1
-  inv    sg13g2_inv_2     2
+  aoi22  sg13g2_a22oi_1   1
+  oai21  sg13g2_o21ai_1   1
+  nand2  sg13g2_nand2_1   1
+  inv    sg13g2_inv_2     1
   buf    sg13g2_buf_4     1
+}
+
+# Units whose registers get clusters of their own, and how many: the
+# counters and compares of the buffer manager and the sequence unit are
+# where a fix of the credit and segment rules lands
+set spare_unit_sites {
+  u_bufmgr  2
+  u_seq     2
 }
 set spare_pitch         480.0
 set spare_dense_factor  2.0

@@ -120,6 +120,35 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
+set grid_sites [llength $sites]
+
+# Each listed unit's registers, cut into equal groups along their longer
+# spread, get one site a group
+foreach {unit count} $spare_unit_sites {
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [string match "${unit}\[./\]*" [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend points [list [expr {([spare_um [$box xMin]] + [spare_um [$box xMax]]) / 2.0}] \
+                           [expr {([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0}]]
+    }
+  }
+  if {[llength $points] < $count} {
+    error "spares: $unit has [llength $points] registers, too few for $count sites"
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$spread_x >= $spread_y ? 0 : 1}] $points]
+  set size [expr {int(ceil([llength $points] / double($count)))}]
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    lappend sites [spare_site [lrange $points $first [expr {$first + $size - 1}]]]
+  }
+  puts [format "spares: %d sites for the %d registers of %s" $count [llength $points] $unit]
+}
+
 # Registers beyond spare_reach of every site get a site of their own, the
 # farthest first
 set registers {}
@@ -131,7 +160,7 @@ foreach inst [$block getInsts] {
                             [expr {([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0}]]
   }
 }
-set grid_sites [llength $sites]
+set unit_sites [expr {[llength $sites] - $grid_sites}]
 while {1} {
   set farthest ""
   set farthest_distance $spare_reach
@@ -152,8 +181,8 @@ while {1} {
   }
   lappend sites $farthest
 }
-puts [format "spares: %d sites on the grid, %d for registers beyond %.0f um" \
-  $grid_sites [expr {[llength $sites] - $grid_sites}] $spare_reach]
+puts [format "spares: %d sites on the grid, %d for units, %d for registers beyond %.0f um" \
+  $grid_sites $unit_sites [expr {[llength $sites] - $grid_sites - $unit_sites}] $spare_reach]
 
 # ------------------------------------------------------------------------------
 #  Spare cells and their ties

@@ -18,16 +18,14 @@
 # ------------------------------------------------------------------------------
 
 set spare_mix {
-  dff     sg13g2_dfrbpq_1   4
-  aoi22   sg13g2_a22oi_1    2
+  dff     sg13g2_dfrbpq_1   5
+  xor2    sg13g2_xor2_1     3
+  xnor2   sg13g2_xnor2_1    3
   aoi21   sg13g2_a21oi_1    1
-  oai21   sg13g2_o21ai_1    2
-  nand2   sg13g2_nand2_1    2
-  nor2    sg13g2_nor2_1     1
-  xor2    sg13g2_xor2_1     1
-  xnor2   sg13g2_xnor2_1    1
-  mux2    sg13g2_mux2_1     1
-  inv     sg13g2_inv_2      2
+  aoi22   sg13g2_a22oi_1    1
+  oai21   sg13g2_o21ai_1    1
+  nand2   sg13g2_nand2_1    1
+  inv     sg13g2_inv_2      1
   buf     sg13g2_buf_4      1
 }
 
