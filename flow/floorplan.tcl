@@ -276,6 +276,75 @@ dict for {name layer} $clock_pin_layers {
 }
 
 # ------------------------------------------------------------------------------
+#  Pins of the slot
+# ------------------------------------------------------------------------------
+
+# The block takes the slot of an earlier layout on the chip, so every signal
+# pin then gets the layer, shape, place and status that that layout's DEF
+# gives it, in place of the pin placer's choice. A FIXED pin of DEF is FIRM
+# in the database. Supply pins come from the power grid below.
+if {[info exists ::env(FLOW_PIN_DEF)]} {
+  set channel [open $::env(FLOW_PIN_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units] || $def_units != $dbu} {
+    error "floorplan: $::env(FLOW_PIN_DEF) is not in units of $dbu per micron"
+  }
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "floorplan: no PINS section in $::env(FLOW_PIN_DEF)"
+  }
+
+  set entries {}
+  foreach line [split $pins_text "\n"] {
+    if {[string match "    - *" $line]} {
+      lappend entries [string range $line 6 end]
+    } elseif {[llength $entries]} {
+      lset entries end "[lindex $entries end] [string trim $line]"
+    }
+  }
+
+  set tech [$db getTech]
+  set slot_pins [dict create]
+  foreach entry $entries {
+    if {![regexp {^(\S+) \+ NET} $entry -> name] || ![regexp {USE (\S+)} $entry -> use]} {
+      continue
+    }
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {(FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> status x y]} {
+      error "floorplan: pin $name of $::env(FLOW_PIN_DEF) has no single upright shape"
+    }
+    dict set slot_pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $status]
+  }
+
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $slot_pins $name]} {
+      error "floorplan: pin $name is not in $::env(FLOW_PIN_DEF)"
+    }
+    lassign [dict get $slot_pins $name] layer x0 y0 x1 y1 status
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    dict unset slot_pins $name
+    incr moved
+  }
+  if {[dict size $slot_pins]} {
+    error "floorplan: [dict size $slot_pins] pins of $::env(FLOW_PIN_DEF) are not in the block: [dict keys $slot_pins]"
+  }
+  puts "floorplan: $moved pins as in $::env(FLOW_PIN_DEF)"
+}
+
+# ------------------------------------------------------------------------------
 #  Scan and power
 # ------------------------------------------------------------------------------
 

@@ -10,3 +10,24 @@ patience = 3
 synth = "build/synth/fcrx.v"
 def   = "build/finish/6_final.def"
 gds   = "build/gds/fcrx.gds"
+
+# ------------------------------------------------------------------------------
+#  Slot of release 1.2
+# ------------------------------------------------------------------------------
+
+# The block is built again from synthesis for the place of release 1.2 on
+# the chip, so its ports, pin shapes, pin order and outline must equal those
+# of the 1.2 floorplan, which make builds from the 1.2 commit.
+[frozen]
+start  = "build/slot/build/floorplan/1_floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 takes the slot of release 1.2: new base layers, the same ports, pins and outline"
+
+# ------------------------------------------------------------------------------
+#  Goals of release 1.3
+# ------------------------------------------------------------------------------
+
+# Eight-frame sequences of maximum frames on both ports at line rate
+[[goal]]
+figure = "bench_long_sequence_line_rate_pct"
+min    = 100

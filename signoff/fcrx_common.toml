@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-#  fcrx_common.toml : sign-off settings shared by release 1.1 and its ECO
+#  fcrx_common.toml : modes, macros, power, decks and crossings of fcrx
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
