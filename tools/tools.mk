@@ -86,16 +86,43 @@ cell-count: $(SYNTH_DIR)/fcrx.v
 	@cat $(SYNTH_DIR)/cell_count.txt
 
 # ------------------------------------------------------------------------------
+#  Slot of release 1.2: the start of the frozen check
+# ------------------------------------------------------------------------------
+
+# The block drops into the slot of release 1.2, whose ports, pin shapes, pin
+# order and outline are fixed by its floorplan stage. That stage is built
+# from the 1.2 commit in a worktree of its own, with that commit's flow, and
+# goes no further. The floorplan below takes its pins from there, and the
+# sign-off command's frozen check compares the final layout with it.
+SLOT_COMMIT ?= f65e87e
+SLOT_DIR    := $(BUILD)/slot
+SLOT_START  := $(SLOT_DIR)/build/floorplan/1_floorplan.def
+
+slot-start: $(SLOT_START)
+
+$(SLOT_START):
+	@mkdir -p $(SLOT_DIR)
+	git worktree prune
+	rm -rf $(SLOT_DIR)/src
+	git worktree add --detach --force $(SLOT_DIR)/src $(SLOT_COMMIT) > $(SLOT_DIR)/worktree.log 2>&1 \
+	  || { cat $(SLOT_DIR)/worktree.log; exit 1; }
+	$(MAKE) -C $(SLOT_DIR)/src --no-print-directory floorplan BUILD=$(abspath $(SLOT_DIR))/build \
+	  > $(SLOT_DIR)/floorplan.log 2>&1 || { tail -20 $(SLOT_DIR)/floorplan.log; exit 1; }
+	@test -s $@ || { echo "no floorplan DEF from $(SLOT_COMMIT)"; exit 1; }
+
+.PHONY: slot-start
+
+# ------------------------------------------------------------------------------
 #  Floorplan, scan swap and power grid
 # ------------------------------------------------------------------------------
 
 floorplan: $(FLOORPLAN_DIR)/1_floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/fcrx.v FORCE
-	$(call input_hash,$(SYNTH_DIR)/fcrx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(GRADE_DIR)/*.lib,$(LAYPNR) --version)
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/fcrx.v $(SLOT_START) FORCE
+	$(call input_hash,$(SYNTH_DIR)/fcrx.v $(SLOT_START) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(GRADE_DIR)/*.lib,$(LAYPNR) --version)
 
 $(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
-	$(PNR_ENV) FLOW_NETLIST=$(SYNTH_DIR)/fcrx.v FLOW_OUTPUT=$(FLOORPLAN_DIR) \
+	$(PNR_ENV) FLOW_NETLIST=$(SYNTH_DIR)/fcrx.v FLOW_PIN_DEF=$(SLOT_START) FLOW_OUTPUT=$(FLOORPLAN_DIR) \
 	  $(LAYPNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 
@@ -722,183 +749,3 @@ spare-eco-bad:
 	  else echo "spare ECO stage gave $$status on bad_spare_eco.eco"; exit 1; fi
 
 .PHONY: spare-eco spare-eco-gds spare-eco-signoff spare-eco-bad
-
-# ------------------------------------------------------------------------------
-#  Release 1.2: segment trigger as a functional ECO on the release 1.1 layout
-# ------------------------------------------------------------------------------
-
-# The RTL and bench of release 1.1 stay as they are. The change is a patch
-# that is applied to a copy, whose synthesized netlist is the reference of
-# the ECO. The ECO starts from the final database of release 1.1, by path
-# and not by rule, so that the sub-make of its views below, which moves
-# FINISH_DIR, cannot take it for its own.
-TRIGGER_DIR      := $(BUILD)/trigger
-TRIGGER_PATCH    := eco/segment_trigger.patch
-TRIGGER_EDITS    := eco/segment_trigger.eco
-TRIGGER_SPARES   := eco/segment_trigger_spares.eco
-TRIGGER_SRC      := $(TRIGGER_DIR)/src
-TRIGGER_RTL      := $(addprefix $(TRIGGER_SRC)/,$(RTL_FILES))
-TRIGGER_START    := $(BUILD)/finish/6_final.odb
-TRIGGER_LAYOUT   := $(TRIGGER_DIR)/layout
-TRIGGER_LIBERTY  := $(GRADE_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
-TRIGGER_CONFIG   := signoff/fcrx_trigger.toml
-
-# Views and own checks of the ECO layout are the rules of release 1.1 with
-# these folders
-TRIGGER_VIEWS    := FINAL_DB=$(TRIGGER_LAYOUT)/7_eco.odb FINISH_DIR=$(TRIGGER_DIR)/finish \
-                    GDS_DIR=$(TRIGGER_DIR)/gds HANDOFF_DIR=$(TRIGGER_DIR)/handoff \
-                    SCAN_NETLIST=$(TRIGGER_DIR)/finish/6_final.v XCHECK_RTL="$(TRIGGER_RTL)" \
-                    CHECK_LEF=$(TRIGGER_DIR)/handoff/fcrx.lef
-
-.PHONY: trigger-src trigger-synth trigger-edits trigger-spare-trial trigger-eco trigger-handoff \
-        trigger-own-checks trigger-picture trigger-bench trigger-bench-sim trigger-ci trigger-probes-bad \
-        header-stall-sim
-
-# Patched copy; the copy's design.json names the copy's files
-trigger-src: $(TRIGGER_SRC)/design.json
-
-$(TRIGGER_DIR)/src_inputs.sha256: FORCE
-	$(call input_hash,$(TRIGGER_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_PROBES),patch --version | head -1)
-
-$(TRIGGER_SRC)/design.json: $(TRIGGER_DIR)/src_inputs.sha256
-	rm -rf $(TRIGGER_SRC)
-	mkdir -p $(TRIGGER_SRC)
-	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_PROBES) $(TRIGGER_SRC)
-	patch -s -p1 -d $(TRIGGER_SRC) < $(TRIGGER_PATCH)
-	$(PYTHON) -c 'import json, sys; path, prefix = sys.argv[1:]; design = json.load(open(path)); \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(TRIGGER_SRC)/
-
-$(TRIGGER_RTL): $(TRIGGER_SRC)/design.json
-
-# Synthesis of the copy with the script of release 1.1
-trigger-synth: $(TRIGGER_DIR)/synth/fcrx.v
-
-$(TRIGGER_DIR)/synth/inputs.sha256: $(TRIGGER_SRC)/design.json $(GRADE_DIR)/done FORCE
-	$(call input_hash,tools/synth.tcl $(TRIGGER_RTL) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version)
-
-$(TRIGGER_DIR)/synth/fcrx.v: $(TRIGGER_DIR)/synth/inputs.sha256
-	rm -rf $(TRIGGER_DIR)/synth/stages
-	$(GATESYN) tools/synth.tcl $(TRIGGER_DIR)/synth $(GRADE_DIR) $(TRIGGER_RTL) > $(TRIGGER_DIR)/synth/synth.log 2>&1 \
-	  || { tail -20 $(TRIGGER_DIR)/synth/synth.log; exit 1; }
-	$(PYTHON) scripts/count_cells.py $@ > $(TRIGGER_DIR)/synth/cell_count.txt
-
-# The new logic: the fan-in of every register whose next state differs, back
-# to nets that the layout has. The committed edit lists must equal the ones
-# made here from the released layout and the patched netlist.
-$(TRIGGER_DIR)/cone/cells.eco: $(TRIGGER_DIR)/synth/fcrx.v $(TRIGGER_START) scripts/eco_cone.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_cone.py --old $(BUILD)/finish/6_final.v --def $(BUILD)/finish/6_final.def \
-	  --new $< --liberty $(TRIGGER_LIBERTY) --module $(@D)/eco_logic.v --expressions $(@D)/eco_logic_expressions.v \
-	  --cell-edits $@ --report $(@D)/cone.json > $(@D)/cone.log 2>&1 || { cat $(@D)/cone.log; exit 1; }
-	@cat $(@D)/cone.log
-
-# The same logic mapped onto the cell types of the spare clusters only, and
-# assigned to the nearest free spares
-TRIGGER_SPARE_CELLS = $$(awk '!/^\#/ && $$2 !~ /tie|dfrbp/ {print $$2}' $(BUILD)/handoff/fcrx_spares.txt | sort -u)
-
-$(TRIGGER_DIR)/cone/spares.eco: $(TRIGGER_DIR)/cone/cells.eco $(BUILD)/handoff/fcrx_spares.txt scripts/eco_spares.py
-	keep=" $$(echo $(TRIGGER_SPARE_CELLS)) "; \
-	  unused=$$(sed -n 's/^ *cell *( *\(sg13g2_[a-z0-9_]*\) *).*/\1/p' $(TRIGGER_LIBERTY) \
-	    | while read cell; do case "$$keep" in *" $$cell "*) ;; *) echo "--dont-use $$cell";; esac; done); \
-	  $(GATESYN) --top eco_logic --lib $(TRIGGER_LIBERTY) $$unused -o $(@D)/eco_logic_spares.v \
-	    $(@D)/eco_logic_expressions.v > $(@D)/spares_synth.log 2>&1 || { tail -5 $(@D)/spares_synth.log; exit 1; }
-	$(PYTHON) scripts/eco_spares.py --mapped $(@D)/eco_logic_spares.v --cone $(@D)/cone.json \
-	  --layout $(BUILD)/finish/6_final.v --def $(BUILD)/finish/6_final.def --spares $(BUILD)/handoff/fcrx_spares.txt \
-	  --liberty $(TRIGGER_LIBERTY) --edits $@ --report $(@D)/spares.json > $(@D)/spares.log 2>&1 \
-	  || { cat $(@D)/spares.log; exit 1; }
-	@cat $(@D)/spares.log
-
-trigger-edits: $(TRIGGER_DIR)/cone/cells.eco $(TRIGGER_DIR)/cone/spares.eco
-	@status=0; for pair in $(TRIGGER_EDITS):cells.eco $(TRIGGER_SPARES):spares.eco; do \
-	  committed=$${pair%%:*}; made=$(TRIGGER_DIR)/cone/$${pair#*:}; \
-	  if diff -q <(grep -v '^#' $$committed) <(grep -v '^#' $$made) > /dev/null; then \
-	    echo "$$committed equals the list made from the layout"; \
-	  else echo "$$committed differs from $$made"; status=1; fi; \
-	done; exit $$status
-
-# Metal-only attempt on the spares, kept as the record of why the change is
-# made with added cells. It routes the committed spare edit list and prints
-# the flow's slack and slew; it fails where the trigger path misses.
-trigger-spare-trial: $(TRIGGER_START) trigger-edits
-	@mkdir -p $(TRIGGER_DIR)/spare_trial
-	$(PNR_ENV) FLOW_DB=$(TRIGGER_START) FLOW_OUTPUT=$(TRIGGER_DIR)/spare_trial ECO_EDITS=$(TRIGGER_SPARES) \
-	  FLOW_ROUTE_OPTIONS="$(SPARE_ROUTE_OPTIONS)" \
-	  $(LAYPNR) -exit flow/spare_eco.tcl > $(TRIGGER_DIR)/spare_trial/spare_eco.log 2>&1 \
-	  || { tail -5 $(TRIGGER_DIR)/spare_trial/spare_eco.log; exit 1; }
-	@grep -hE '^spare_eco: (router|rerouted nets without|antenna|instances|moved by|u_)' $(TRIGGER_DIR)/spare_trial/spare_eco.log
-	$(PNR_ENV) FLOW_DB=$(TRIGGER_DIR)/spare_trial/7_eco.odb FLOW_SPEF=$(TRIGGER_DIR)/spare_trial/7_eco.spef \
-	  FLOW_OUTPUT=$(TRIGGER_DIR)/spare_trial ECO_EDITS=$(TRIGGER_SPARES) \
-	  $(LAYPNR) -exit flow/eco_timing.tcl > $(TRIGGER_DIR)/spare_trial/timing.log 2>&1 \
-	  || { tail -5 $(TRIGGER_DIR)/spare_trial/timing.log; exit 1; }
-	@grep -h '^eco_timing:' $(TRIGGER_DIR)/spare_trial/timing.log
-
-# ECO stage: the committed edit list on the released final database
-trigger-eco: $(TRIGGER_LAYOUT)/7_eco.odb
-
-$(TRIGGER_LAYOUT)/inputs.sha256: FORCE
-	@test -f $(TRIGGER_START) || { echo "no start database $(TRIGGER_START)"; exit 1; }
-	$(call input_hash,$(TRIGGER_START) $(TRIGGER_EDITS) $(FLOW_COMMON) flow/cell_eco.tcl flow/eco_timing.tcl \
-	  flow/report.tcl flow/clock_nets.tcl,$(LAYPNR) --version)
-
-$(TRIGGER_LAYOUT)/7_eco.odb: $(TRIGGER_LAYOUT)/inputs.sha256
-	$(PNR_ENV) FLOW_DB=$(TRIGGER_START) FLOW_OUTPUT=$(TRIGGER_LAYOUT) ECO_EDITS=$(TRIGGER_EDITS) \
-	  $(LAYPNR) -exit flow/cell_eco.tcl > $(TRIGGER_LAYOUT)/cell_eco.log 2>&1 \
-	  || { grep -h '^cell_eco:' $(TRIGGER_LAYOUT)/cell_eco.log; tail -5 $(TRIGGER_LAYOUT)/cell_eco.log; exit 1; }
-	@grep -h '^cell_eco:' $(TRIGGER_LAYOUT)/cell_eco.log | grep -v '^cell_eco:   '
-	$(PNR_ENV) FLOW_DB=$@ FLOW_SPEF=$(TRIGGER_LAYOUT)/7_eco.spef FLOW_OUTPUT=$(TRIGGER_LAYOUT) ECO_EDITS=$(TRIGGER_EDITS) \
-	  $(LAYPNR) -exit flow/eco_timing.tcl > $(TRIGGER_LAYOUT)/timing.log 2>&1 \
-	  || { tail -5 $(TRIGGER_LAYOUT)/timing.log; exit 1; }
-	@grep -h '^eco_timing:' $(TRIGGER_LAYOUT)/timing.log
-
-# Picture of the ECO layout, with the added cells marked
-trigger-picture: $(TRIGGER_LAYOUT)/7_eco.odb
-	$(MAKE) --no-print-directory picture $(TRIGGER_VIEWS) PICTURE_PNG=doc/fcrx_layout_1_2.png
-
-# Hand-off views and own checks of the ECO layout
-trigger-handoff: $(TRIGGER_LAYOUT)/7_eco.odb
-	$(MAKE) --no-print-directory handoff $(TRIGGER_VIEWS)
-
-trigger-own-checks: trigger-handoff
-	$(MAKE) --no-print-directory own-checks $(TRIGGER_VIEWS) OWN_CHECKS="$(OWN_CHECKS) trigger-bench-sim"
-
-# The patched bench through the sign-off command
-trigger-bench: $(TRIGGER_SRC)/design.json
-	$(SIGNOFF) run $(TRIGGER_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/trigger_bench
-
-# In CI the patched bench runs through the sign-off command, and with the
-# probes, whose miss fails only where signoff/pending does not list it
-trigger-ci: $(TRIGGER_SRC)/design.json
-	$(SIGNOFF) run $(TRIGGER_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/trigger_bench
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS=trigger-bench-sim
-	@$(MAKE) --no-print-directory trigger-probes-bad
-
-# The header stall fix on top of the change, in a copy of its own: the bench
-# with the probes
-HEADER_STALL_PATCH := eco/header_stall.patch
-HEADER_STALL_SRC   := $(TRIGGER_DIR)/header_stall
-
-header-stall-sim: $(TRIGGER_SRC)/design.json $(HEADER_STALL_PATCH)
-	rm -rf $(HEADER_STALL_SRC) && mkdir -p $(HEADER_STALL_SRC)
-	cp -r $(TRIGGER_SRC)/. $(HEADER_STALL_SRC)
-	patch -s -p1 -d $(HEADER_STALL_SRC) < $(HEADER_STALL_PATCH)
-	sed -i 's|$(TRIGGER_SRC)/|$(HEADER_STALL_SRC)/|g' $(HEADER_STALL_SRC)/design.json
-	$(MAKE) --no-print-directory bench-sim RTL_FILES="$(addprefix $(HEADER_STALL_SRC)/,$(RTL_FILES))" \
-	  BENCH_FILES="$(addprefix $(HEADER_STALL_SRC)/,$(BENCH_FILES))" BENCH_PROBES=$(HEADER_STALL_SRC)/$(BENCH_PROBES) \
-	  BENCH_RUNS="$$($(PYTHON) -c 'import json; print(" ".join(p.replace("+test=", "") for p in json.load(open("$(HEADER_STALL_SRC)/design.json"))["bench"]["plusargs"]))')" \
-	  BENCH_DIR=$(HEADER_STALL_SRC)/bench_sim
-
-# The header-stall probe must fail with its bound set to 0 cycles, and the
-# directed case when no host release builds its sequence
-trigger-probes-bad: $(TRIGGER_SRC)/design.json
-	$(MAKE) --no-print-directory bench-probes-bad RTL_FILES="$(TRIGGER_RTL)" \
-	  BENCH_FILES="$(addprefix $(TRIGGER_SRC)/,$(BENCH_FILES))" BENCH_PROBES=$(TRIGGER_SRC)/$(BENCH_PROBES) \
-	  BENCH_DIR=$(TRIGGER_DIR)/bench_sim \
-	  PROBE_CASES="workload +header_stall_bound=0:header waited|segment +header_delays=0:no trial built the sequence"
-
-trigger-bench-sim: $(TRIGGER_SRC)/design.json
-	$(MAKE) --no-print-directory bench-sim RTL_FILES="$(TRIGGER_RTL)" \
-	  BENCH_FILES="$(addprefix $(TRIGGER_SRC)/,$(BENCH_FILES))" BENCH_PROBES=$(TRIGGER_SRC)/$(BENCH_PROBES) \
-	  BENCH_RUNS="$$($(PYTHON) -c 'import json; print(" ".join(p.replace("+test=", "") for p in json.load(open("$(TRIGGER_SRC)/design.json"))["bench"]["plusargs"]))')" \
-	  BENCH_DIR=$(TRIGGER_DIR)/bench_sim
