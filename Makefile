@@ -36,7 +36,7 @@ early: $(PLACE_DIR)/2_place.def
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function ci-flow early trigger-ci
+ci: function ci-flow early
 
 # ------------------------------------------------------------------------------
 #  Sign-off: the layout to GDS, the hand-off views, own checks and the command
@@ -59,14 +59,12 @@ own-checks:
 	done; \
 	exit $$status
 
-# Release 1.1, then its ECO of release 1.2 (the segment trigger) with the
-# same own checks on the ECO layout and its own sign-off configuration
-signoff: handoff
+# The block to GDS and its hand-off views, the slot start of release 1.2,
+# the own checks and the whole sign-off run with the lock compared
+signoff: handoff slot-start
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory trigger-edits trigger-own-checks || status=1; \
-	$(SIGNOFF) run $(TRIGGER_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/trigger || status=1; \
 	exit $$status
 
 help:
@@ -79,9 +77,7 @@ help:
 	@echo "make line-rate  cycle model of credits, backing and segments (not in CI)"
 	@echo "make ci         everything that CI runs"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block"
-	@echo "make signoff    the block to GDS, the own checks and the whole sign-off run,"
-	@echo "                for release 1.1 and for its segment trigger ECO (release 1.2)"
-	@echo "make trigger-eco     the segment trigger ECO on the release 1.1 layout"
-	@echo "make trigger-bench   the patched bench through the sign-off command"
-	@echo "make trigger-spare-trial  the metal-only attempt of the change on the spares"
-	@echo "make trigger-picture the picture of the ECO layout, doc/fcrx_layout_1_2.png"
+	@echo "make signoff    the block to GDS, the hand-off views, the slot start of"
+	@echo "                release 1.2, the own checks and the whole sign-off run"
+	@echo "make slot-start the floorplan of release 1.2, built from its commit"
+	@echo "make spare-eco  the metal-only trial change on the spares of the final layout"
