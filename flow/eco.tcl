@@ -157,8 +157,60 @@ foreach inst [$block getInsts] {
 }
 puts "eco: wires of $touched nets removed for routing again"
 
+# Trunks that the router wrote as single-width taper for longer than pin
+# access (4 um, as the trunk report counts it) are routed again ahead of all
+# other nets. In a crowded spot the first route gives up the rule near a
+# pin, and routed first the same net found room for it.
+proc tapered_trunks {def_path limit} {
+  global dbu
+  set channel [open $def_path]
+  set nets {}
+  set net ""
+  set rule 0
+  set in_nets 0
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^    - (\S+) } $line -> name]} {
+      set net $name
+      set rule 0
+    }
+    if {[string first NONDEFAULTRULE $line] >= 0} {
+      set rule 1
+    }
+    if {$rule && [regexp {Metal[45] TAPER \( (-?[0-9]+) (-?[0-9]+) \) \( (\S+) (\S+) \)} $line -> x0 y0 x1 y1]} {
+      set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
+      set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $limit * $dbu} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tapered [tapered_trunks [file rootname $::env(FLOW_DB)].def 4.0]
+foreach name $tapered {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $tapered] trunk nets with taper beyond pin access routed again first: [join $tapered {, }]"
+
 global_route -end_incremental -congestion_report_file $output/5_eco_congestion.rpt
-detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1
+if {[llength $tapered]} {
+  detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1 -first_nets $tapered
+} else {
+  detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1
+}
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
