@@ -13,6 +13,7 @@ CONFIG  := signoff/fcrx.toml
 all: place
 
 include tools/tools.mk
+include formal/proof.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------
@@ -36,7 +37,7 @@ early: $(PLACE_DIR)/2_place.def
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function ci-flow early
+ci: function ci-flow early proof proof-bad
 
 # ------------------------------------------------------------------------------
 #  Sign-off: the layout to GDS, the hand-off views, own checks and the command
@@ -44,7 +45,7 @@ ci: function ci-flow early
 
 # The project's own checks, each under the key that signoff/pending uses for
 # it. A failing check fails the target unless its key is listed there.
-OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report spare-check
+OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report spare-check bench-sim proof
 
 own-checks:
 	@status=0; \
@@ -73,6 +74,8 @@ help:
 	@echo "make place      synthesis, floorplan, scan and placement"
 	@echo "make ci-flow    placement with its checks and the equivalence check"
 	@echo "make early      constraints and taps on the placed design"
+	@echo "make proof     header-stall bound of the sequence unit by k-induction"
+	@echo "make proof-bad the same proof failing on the release 1.2 sequence unit"
 	@echo "make model      protocol models (not in CI)"
 	@echo "make line-rate  cycle model of credits, backing and segments (not in CI)"
 	@echo "make ci         everything that CI runs"

@@ -158,4 +158,36 @@ module fcrx_line_fifo
     end
   end
 
+  // ==========================================================================
+  //  Read side checks
+  // ==========================================================================
+
+  // The header-stall proof of the sequence unit takes these as its model of
+  // the FIFO head. They are written over the read port alone, a word being
+  // loaded when the head turns valid while it was empty or popped.
+
+  // A clear empties the head
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    $past(read_clear) |-> !read_valid);
+
+  // A valid head stays until it is popped
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    $past(read_valid && !read_pop && !read_clear) |-> read_valid);
+
+  // The head word changes only on a load
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    (!$past(read_clear) && !(read_valid && (!$past(read_valid) || $past(read_pop))))
+    |-> (read_word === $past(read_word)));
+
+  // Header words W1 to W5 are loaded only behind their predecessor
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    (read_valid && (!$past(read_valid) || $past(read_pop)) && !$past(read_clear)
+     && read_word.kind == KIND_HEADER && read_word.info >= 4'd1 && read_word.info <= 4'd5)
+    |-> ($past(read_word.kind) == KIND_HEADER && $past(read_word.info) == read_word.info - 4'd1));
+
+  // The read side leaves a clear only once the write side's clear has reached
+  // it, so that the first word read after a clear was written after it
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    ($past(read_clear) && !read_clear) |-> read_empty);
+
 endmodule

@@ -92,6 +92,16 @@ module fcrx_port_frame
     ($past(rst_n, 1) && $past(rst_n, 2) && commit && !too_long)
     |-> (fifo_used < DATA_LEVEL_LIMIT));
 
+  // A header word after the first is written in the cycle after the word
+  // ahead of it, with the link open for both, so a line FIFO that a clear
+  // has emptied never starts at W1 to W5. The header-stall proof of the
+  // sequence unit assumes this of the FIFO head.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (write_valid && write_word.kind == KIND_HEADER && write_word.info != 4'd0)
+    |-> ($past(write_valid) && $past(write_word.kind) == KIND_HEADER
+         && $past(write_word.info) == write_word.info - 4'd1
+         && $past(link_up, 1) && $past(link_up, 2)));
+
   // Credit events
   assign sof_accepted  = is_sof && !credit_full;
   assign frame_dropped = (commit_cut || stop_forward) && !words_written;
