@@ -420,8 +420,9 @@ module fcrx_seq
   // One context SRAM access a cycle: a segment's row write first, then frame
   // ends, then lookups, then descriptor reads. A segment blocks lookups from
   // its row read to its row write, so no frame can start on the cut chain.
-  // A descriptor starts only in a cycle in which no header waits. A header
-  // then waits at most for the rest of a cut and one access of the other port.
+  // A descriptor starts only in a cycle in which no header waits, and a cut
+  // only while no header is open (below). A header then waits at most for
+  // one access of the other port.
   logic                  d1_valid;
   logic                  d1_segment;
   logic [ENTRY_BITS-1:0] d1_index;
@@ -455,11 +456,40 @@ module fcrx_seq
     end
   end
 
+  // A cut starts only while neither port is inside a header (W0 taken, W5
+  // not yet granted) or holds its end word, so that its blocked lookups
+  // never fall on a waiting header and its row write delays at most one end
+  // word by one cycle. The header stall alone left the line FIFO no margin
+  // (DR20).
+  logic [1:0] header_open;
+  logic [1:0] ending;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      header_open <= 2'b00;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        header_open[p] <= core_ready
+                        & (state[p] == PORT_HEADER)
+                        & ~lookup_grant[p]
+                        & (header_open[p] | (word_pop[p] & head_header[p]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ending[p] = (state[p] == PORT_ENDING) | ((state[p] == PORT_BODY) & head_end[p]);
+    end
+  end
+
   assign segment_go = segment_needed
                     & segment_candidate
                     & segment_eligible
                     & (segment_guard == 3'd0)
-                    & (cut_spacing == 6'd0);
+                    & (cut_spacing == 6'd0)
+                    & ~(|header_open)
+                    & ~(|ending);
 
   assign desc_start = ~hold
                     & ~dsc_req_valid
@@ -798,17 +828,16 @@ module fcrx_seq
   //  Header stall
   // ==========================================================================
 
-  // A header that has waited 4 cycles for its row read is granted in the
-  // next cycle. The line FIFO depth counts on this bound.
+  // A header that has waited a cycle for its row read is granted in the
+  // next one, since no cut can hold it and the other port takes at most one
+  // access ahead of it. The line FIFO budget counts on this bound.
   logic [1:0] header_waiting;
 
   assign header_waiting = lookup_request & ~lookup_grant;
 
   for (genvar p = 0; p < 2; p++) begin : g_stall
     assert property (@(posedge core_clk) disable iff (!core_ready)
-      (lookup_request[p]
-       && $past(header_waiting[p], 1) && $past(header_waiting[p], 2)
-       && $past(header_waiting[p], 3) && $past(header_waiting[p], 4))
+      (lookup_request[p] && $past(header_waiting[p], 1))
       |-> lookup_grant[p]);
   end
 
