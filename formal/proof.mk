@@ -9,6 +9,9 @@ PROOF_DIR := $(abspath $(BUILD))/proof
 # Sequence unit of release 1.2, before the header-stall fix
 PROOF_OLD_REV := ebd646e
 
+# Longest header stall that the proof allows, in core cycles
+PROOF_BOUND := 1
+
 .PHONY: proof proof-bad
 
 # Longest stall in a trace, from the stall counters of the check
@@ -46,9 +49,9 @@ proof:
 	step=$$(grep -hoE 'reached cover statement .* step [0-9]+' $(PROOF_DIR)/stall_cover/logfile.txt \
 	  | grep -oE '[0-9]+$$' | sort -n | head -1); \
 	if [ -n "$$step" ]; then \
-	  echo "four-wait cover reached in step $$step, a trace of $$((step + 1)) cycles from reset"; \
+	  echo "one-wait cover reached in step $$step, a trace of $$((step + 1)) cycles from reset"; \
 	else \
-	  echo "four-wait cover not reached"; status=1; \
+	  echo "one-wait cover not reached"; status=1; \
 	fi; \
 	exit $$status
 
@@ -56,24 +59,37 @@ proof:
 #  The proofs on designs that must fail them
 # ------------------------------------------------------------------------------
 
-# Passes only if the proof fails there on a header that waits more than 4
-# cycles, and if the read-side proof fails on a FIFO whose head register loads
-# in every cycle in which the FIFO is not empty
+# Passes only if the proof fails with a header that waits more than the bound
+# on the release 1.2 unit and on this tree's unit with the cut started
+# regardless of open headers, and if the read-side proof fails on a FIFO whose
+# head register loads in every cycle in which the FIFO is not empty
 proof-bad:
 	@mkdir -p $(PROOF_DIR)
 	@status=0; \
-	(cd formal && $(SBY) -f -d $(PROOF_DIR)/stall_bad --setup seq_stall.sby bad) \
-	  > $(PROOF_DIR)/stall_bad.log 2>&1 || status=1; \
-	git show $(PROOF_OLD_REV):rtl/fcrx_seq.sv > $(PROOF_DIR)/stall_bad/src/fcrx_seq.sv || status=1; \
-	$(SBY) $(PROOF_DIR)/stall_bad >> $(PROOF_DIR)/stall_bad.log 2>&1; \
-	result=$$(head -1 $(PROOF_DIR)/stall_bad/status 2>/dev/null | cut -d' ' -f1); \
-	trace=$(PROOF_DIR)/stall_bad/engine_0/trace.vcd; \
-	stall=0; \
-	if [ -f $$trace ]; then stall=$$($(call trace_stall,$$trace)); fi; \
-	echo "release 1.2 stall proof: $${result:-none}, failing trace stall $$stall cycles"; \
-	if [ "$$result" != FAIL ] || [ "$$stall" -le 4 ]; then \
-	  echo "proof-bad: the stall proof did not fail with a stall above 4 cycles"; status=1; \
-	fi; \
+	(cd formal && $(SBY) -f -d $(PROOF_DIR)/stall_old --setup seq_stall.sby old) \
+	  > $(PROOF_DIR)/stall_old.log 2>&1 || status=1; \
+	git show $(PROOF_OLD_REV):rtl/fcrx_seq.sv > $(PROOF_DIR)/stall_old/src/fcrx_seq.sv || status=1; \
+	(cd formal && $(SBY) -f -d $(PROOF_DIR)/stall_open --setup seq_stall.sby open) \
+	  > $(PROOF_DIR)/stall_open.log 2>&1 || status=1; \
+	unit=$(PROOF_DIR)/stall_open/src/fcrx_seq.sv; \
+	grep -q '& ~(|header_open)$$' $$unit || status=1; \
+	sed -i '/& ~(|header_open)$$/d' $$unit; \
+	! grep -q '~(|header_open)' $$unit || status=1; \
+	for run in old open; do \
+	  $(SBY) $(PROOF_DIR)/stall_$$run >> $(PROOF_DIR)/stall_$$run.log 2>&1; \
+	  result=$$(head -1 $(PROOF_DIR)/stall_$$run/status 2>/dev/null | cut -d' ' -f1); \
+	  trace=$(PROOF_DIR)/stall_$$run/engine_0/trace.vcd; \
+	  stall=0; \
+	  if [ -f $$trace ]; then stall=$$($(call trace_stall,$$trace)); fi; \
+	  case $$run in \
+	    old)  unit_name="release 1.2 unit" ;; \
+	    open) unit_name="unit without the open-header cut rule" ;; \
+	  esac; \
+	  echo "stall proof on the $$unit_name: $${result:-none}, failing trace stall $$stall cycles"; \
+	  if [ "$$result" != FAIL ] || [ "$$stall" -le $(PROOF_BOUND) ]; then \
+	    echo "proof-bad: the stall proof did not fail with a stall above $(PROOF_BOUND) cycle"; status=1; \
+	  fi; \
+	done; \
 	(cd formal && $(SBY) -f -d $(PROOF_DIR)/fifo_bad --setup line_fifo.sby bad) \
 	  > $(PROOF_DIR)/fifo_bad.log 2>&1 || status=1; \
 	sed -i '/Output register/,/endmodule/ s/if (read_load) begin/if (!read_empty) begin/' $(PROOF_DIR)/fifo_bad/src/fcrx_line_fifo.sv; \

@@ -14,7 +14,9 @@ module fcrx_sram_context (
 endmodule
 
 // Every register of the unit runs on the core clock, and one formal step is
-// one core cycle
+// one core cycle. The release 1.2 unit has no header_open register, so its
+// run takes every header as open, and the head lemma then applies outside the
+// header state only.
 bind fcrx_seq seq_stall_check u_stall_check (
   .clk            (core_clk),
   .rst_n          (core_rst_n),
@@ -29,5 +31,10 @@ bind fcrx_seq seq_stall_check u_stall_check (
   .lookup_grant   (lookup_grant),
   .state_a        (state[0]),
   .state_b        (state[1]),
-  .abort          (abort)
+  .abort          (abort),
+`ifdef SEQ_WITHOUT_HEADER_OPEN
+  .header_open    (2'b11)
+`else
+  .header_open    (header_open)
+`endif
 );

@@ -19,7 +19,8 @@ module seq_stall_check (
   input wire [1:0]  lookup_grant,
   input wire [1:0]  state_a,
   input wire [1:0]  state_b,
-  input wire [1:0]  abort
+  input wire [1:0]  abort,
+  input wire [1:0]  header_open
 );
 
   localparam [1:0] KIND_HEADER  = 2'd0;
@@ -74,8 +75,9 @@ module seq_stall_check (
   // into the head register when the head becomes valid while it was empty or
   // popped. fresh marks a head that has loaded no word since the last reset or
   // clear. That such a first word is never W1 to W5 rests on the FIFO leaving
-  // a clear empty, which it checks, and on the front end starting every frame
-  // it writes after a link drop at W0, which no assertion states.
+  // a clear empty, which it checks, and on the front end writing W1 to W5 only
+  // in the line cycle after their predecessor with the link up in both of the
+  // two cycles before, which the front end asserts.
   reg  [1:0] fresh = 2'b11;
   wire [1:0] loaded;
 
@@ -130,9 +132,10 @@ module seq_stall_check (
   // ==========================================================================
 
   // A port leaves the header state only with W5 popped or an end word at the
-  // head, and pops no header word elsewhere. So outside the header state its
-  // head holds no W1 to W4, and a W0 there stays valid, unless a reset or
-  // clear has emptied the head since. A W5 there is the one already popped.
+  // head, and pops header words only in the header state, where the first one
+  // opens the header. So outside an open header its head holds no W1 to W4, a
+  // W0 there stays valid, and a W5 there is the one already popped, unless a
+  // reset or clear has emptied the head since. The cut rule rests on this.
   wire [1:0] state [0:1];
 
   assign state[0] = state_a;
@@ -140,8 +143,9 @@ module seq_stall_check (
 
   generate
     for (p = 0; p < 2; p = p + 1) begin : g_lemma
-      wire [1:0] kind = word[p][37:36];
-      wire [3:0] info = word[p][35:32];
+      wire [1:0] kind   = word[p][37:36];
+      wire [3:0] info   = word[p][35:32];
+      wire       inside = (state[p] == PORT_HEADER) && header_open[p];
 
       always @* begin
         if (!start && rst_n) begin
@@ -151,7 +155,7 @@ module seq_stall_check (
           if (fresh[p] && valid[p]) begin
             assert (loaded[p]);
           end
-          if (state[p] != PORT_HEADER && !fresh[p]) begin
+          if (!inside && !fresh[p]) begin
             assert (!(kind == KIND_HEADER && info >= 4'd1 && info <= 4'd4));
             if (kind == KIND_HEADER && info == 4'd0) begin
               assert (valid[p]);
@@ -170,29 +174,33 @@ module seq_stall_check (
   // ==========================================================================
 
   // Same property as the sequence unit's own header-stall assertion: a header
-  // that has waited in each of the 4 previous cycles is granted in this one.
-  // stall_a and stall_b count the cycles that the header has waited so far,
-  // this one included, for the report of a failing trace.
+  // that waited in the previous cycle is granted in this one. A header that
+  // waits in two cycles in a row fails it in the second, so the proof also
+  // shows the four-wait antecedent of the earlier 4-cycle bound unreachable,
+  // and no separate check is kept for it. stall_a and stall_b count the
+  // cycles that the header has waited so far, this one included, for the
+  // report of a failing trace.
   wire [1:0] header_waiting = lookup_request & ~lookup_grant;
-  reg  [3:0] waited [0:1];
+  reg  [1:0] waited = 2'b00;
   reg  [3:0] stall  [0:1];
 
   (* keep *) wire [3:0] stall_a = header_waiting[0] ? stall[0] + 4'd1 : 4'd0;
   (* keep *) wire [3:0] stall_b = header_waiting[1] ? stall[1] + 4'd1 : 4'd0;
 
   initial begin
-    waited[0] = 4'd0;
-    waited[1] = 4'd0;
-    stall[0]  = 4'd0;
-    stall[1]  = 4'd0;
+    stall[0] = 4'd0;
+    stall[1] = 4'd0;
+  end
+
+  always @(posedge clk) begin
+    waited <= header_waiting;
   end
 
   generate
     for (p = 0; p < 2; p = p + 1) begin : g_stall
-      wire four_waits = lookup_request[p] && (&waited[p]);
+      wire one_wait = core_ready && lookup_request[p] && waited[p];
 
       always @(posedge clk) begin
-        waited[p] <= {waited[p][2:0], header_waiting[p]};
         if (!core_ready || !header_waiting[p]) begin
           stall[p] <= 4'd0;
         end else if (stall[p] != 4'd15) begin
@@ -201,13 +209,13 @@ module seq_stall_check (
       end
 
       always @* begin
-        if (core_ready && four_waits) begin
+        if (one_wait) begin
           assert (lookup_grant[p]);
         end
       end
 
       always @* begin
-        cover (core_ready && four_waits);
+        cover (one_wait);
       end
     end
   endgenerate
