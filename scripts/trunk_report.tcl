@@ -19,7 +19,11 @@ set space_reach   2.0
 set bin_size      10.0
 
 # Wire within this reach of a cell pin of the net joins the trunk to that
-# pin, whose shapes lie on Metal1, and is listed as pin access
+# pin, whose shapes lie on Metal1, and is listed as pin access. So is wire
+# off the trunk layers that reaches such a piece through other pieces off
+# the trunk layers, within the same length in all: the router may land the
+# trunk's via stack a few tracks from a small buffer's input and join the
+# two on Metal1.
 set access_reach  1.5
 set access_length 4.0
 
@@ -171,6 +175,37 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $step
 
+  # Pin access: pieces near a pin, then pieces off the trunk layers that
+  # touch one, as long as the wire from the pin stays within access_length
+  set reach [dict create]
+  set index 0
+  foreach item $shapes {
+    lassign $item box width length full
+    if {!$full && $length <= $access_length && [near_pin $box $boxes]} {
+      dict set reach $index $length
+    }
+    incr index
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set index 0
+    foreach item $shapes {
+      lassign $item box width length full
+      if {!$full && ![dict exists $reach $index] && [lindex $box 0] ni $trunk_layers} {
+        dict for {other used} $reach {
+          if {$used + $length <= $access_length && [near_pin $box [list [lrange [lindex $shapes $other 0] 1 4]]]} {
+            dict set reach $index [expr {$used + $length}]
+            set grown 1
+            break
+          }
+        }
+      }
+      incr index
+    }
+  }
+
+  set index 0
   foreach item $shapes {
     lassign $item box width length full
     set name [lindex $box 0]
@@ -178,7 +213,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
       set class trunk
     } elseif {$name in $trunk_layers && [covered $box $wide]} {
       set class covered
-    } elseif {$length <= $access_length && [near_pin $box $boxes]} {
+    } elseif {[dict exists $reach $index]} {
       set class access
     } else {
       set class [expr {$name in $trunk_layers ? "FAIL_width" : "FAIL_layer"}]
@@ -191,6 +226,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     dict set totals $class $name [expr {[dict exists $totals $class $name]
       ? [dict get $totals $class $name] + $length : $length}]
     lappend records [list [$net getName] [$net getId] $box $width $length $class]
+    incr index
   }
 }
 
