@@ -458,8 +458,8 @@ module fcrx_seq
 
   // A cut starts only while neither port is inside a header (W0 taken, W5
   // not yet granted) or holds its end word, so that its blocked lookups
-  // never fall on a waiting header and its row write delays at most one end
-  // word by one cycle. The header stall alone left the line FIFO no margin
+  // never fall on a waiting header and its row write delays an end word by
+  // one cycle at most. The header stall alone left the line FIFO no margin
   // (DR20).
   logic [1:0] header_open;
   logic [1:0] ending;
