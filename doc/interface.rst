@@ -278,12 +278,13 @@ If a sender keeps to shorter gaps for long, a line FIFO can fill. The front
 end keeps one FIFO word for the end of the frame, so it then cuts the frame
 off (counted in ``x_ROLLBACK``) and ignores the rest of it. A frame whose
 first header word already finds no room is dropped by the front end and gets
-its R_RDY from it. Neither happens with the gaps given above, with one
-exception. In releases 1.1 and 1.2 the worst header stall (a segment cut,
-the other port's frame end and a final-descriptor read meeting one header)
-lets the budget of the Specification, section 11.1, count one word more than
-the depth, and the frame would then be cut off. No run has counted more than
-12 of the 15 words (run 016).
+its R_RDY from it. Neither happens with the gaps given above. The core takes
+a header's row read at most 1 core cycle after the header is complete, and
+a segment cut never starts while a header or the end of a frame is under
+way. The Specification, section 11.1, gives the longest time that a word
+stays in the FIFO, which keeps the FIFO two words below the limit. In
+releases 1.1 and 1.2 a header could wait 7 cycles, and the budget counted
+one word more than the depth.
 
 
 3  Sequence assembly
@@ -399,8 +400,7 @@ descriptors that are queued, being sent, or held by the host and not yet
 returned, and ``P`` the pages that the frames in flight have taken. A
 segment is cut when
 
-* ``F + D < 231 - P`` in release 1.2, or ``(F - R) + D < 33`` in release
-  1.1, and
+* ``F + D < 231 - P``, and
 * an open entry has no frame in flight and holds at least one full page of
   committed data.
 
@@ -410,16 +410,19 @@ that is part filled stays as the first page of the entry's chain, and the
 start offset of the entry moves on by 64 bytes for each page cut. The cut
 pages go out in a segment descriptor (``last`` low), and ``D`` grows by their
 number. Cuts are made one at a time and the condition is tested again after
-each.
+each. A cut starts at least 64 core cycles after the previous one, so a
+segment that is wanted sooner waits up to 63 core cycles. A cut also waits
+while either port is inside a frame header or holds the end of a frame.
 
-The two rules agree while no credit is withheld. With withheld credits the
-rule of release 1.1 waits for 33 pages more per credit, and the rule of
-release 1.2 does not. Since ``F``, ``D``, ``P`` and the committed pages of
-open chains add up to 256, release 1.2 cuts whenever the open chains hold
-more than 25 committed pages. While long sequences arrive on both ports,
-segment descriptors of release 1.2 therefore come sooner and more often than
-those of release 1.1, and each is shorter. The host must read and return
-their pages as section 3.7 gives, or the ports fall below line rate.
+Release 1.1 cut a segment when ``(F - R) + D < 33``. The two rules agree
+while no credit is withheld. With withheld credits the rule of release 1.1
+waits for 33 pages more per credit, and the present rule does not. Since
+``F``, ``D``, ``P`` and the committed pages of open chains add up to 256, a
+segment is wanted whenever the open chains hold more than 25 committed
+pages. While long sequences arrive on both ports, segment descriptors
+therefore come sooner and more often than in release 1.1, and each is
+shorter. The host must read and return their pages as section 3.7 gives, or
+the ports fall below line rate.
 
 3.6  End of a sequence
 ----------------------
@@ -462,7 +465,7 @@ sequences of 1 to 16 frames, is given below for three kinds of host service
 
    * - Host service
      - Release 1.1
-     - Release 1.2
+     - Releases 1.2 and 1.3
    * - Every descriptor taken as soon as it is offered, one read every cycle,
        each page returned once read
      - 89% to 100%
@@ -476,20 +479,26 @@ sequences of 1 to 16 frames, is given below for three kinds of host service
      - 60% to 79%
      - 77% to 79%
 
-The first kind is the host of the testbench, and with release 1.2 it holds
-line rate at 86% use of the read port. A host that reads every page of a
-descriptor before it takes the next leaves the read port idle while the
-chain walk of the next descriptor runs, 3 core cycles a page beyond its first
-8 pages, so it reaches at most 8 reads in 11 cycles. The host, not the
-trigger, then sets the line rate. A host that must keep up with long
-sequences on both ports should therefore take each descriptor as soon as it
-is offered, read a word every cycle and return each page as soon as it has
-read it.
+The first kind is the host of the testbench, and with the trigger of
+releases 1.2 and 1.3 it holds line rate at 86% use of the read port. The
+figures are those of the cycle model of release 1.2, which does not model
+the spacing of cuts. With maximum frames the trigger wants about one cut per
+frame of each port, two in the 611 core cycles of a frame. The spacing of
+64 cycles delays none of them by more than 63 cycles, and the headers and
+frame ends, which take a few cycles of each frame, hold them little
+longer. A host that reads
+every page of a descriptor before it takes the next leaves the read port
+idle while the chain walk of the next descriptor runs, 3 core cycles a page
+beyond its first 8 pages, so it reaches at most 8 reads in 11 cycles. The
+host, not the trigger, then sets the line rate. A host that must keep up
+with long sequences on both ports should therefore take each descriptor as
+soon as it is offered, read a word every cycle and return each page as soon
+as it has read it.
 
-A descriptor holds at most the committed chain of one entry. With release
-1.2 a segment is cut once the open chains hold more than 25 committed pages,
-and a maximum frame adds at most 33 pages, so a chain that is cut at the
-frame end that takes it past 25 pages holds at most 58 pages. A cut that is
+A descriptor holds at most the committed chain of one entry. A segment is
+cut once the open chains hold more than 25 committed pages, and a maximum
+frame adds at most 33 pages, so a chain that is cut at the frame end that
+takes it past 25 pages holds at most 58 pages. A cut that is
 delayed until the entry's next frame has started waits for that frame's end,
 and the chain then holds that frame as well. This bound is derived from the
 rule and was not measured, since the cycle model does not record descriptor

@@ -134,32 +134,77 @@ Cycle  Action
 6      The write register writes the SRAM.
 =====  ==========================================================================
 
-The context SRAM is single-port and serves, one access per cycle, the header
-reads, the commit writes, and the reads and writes of descriptors (the read
-of every final descriptor and the read and write of a segment cut). In the
-RTL of releases 1.1 and 1.2 a cut's write goes first, then the frame ends
-with their commit writes, then a descriptor start (the read of a final
-descriptor or of a cut), then the header reads, which the two ports take in
-turn. A cut holds off header reads from its row read to its row write, so no
-frame can start on a chain while it is cut. An idle timeout makes no access
-of its own. It closes the entry, whose final descriptor then reads the row
-like any other.
+The context SRAM is single-port. It serves the header reads, the commit
+writes of frame ends, and the descriptor reads (the read of every final
+descriptor and the read and write of a segment cut). The access of a cycle is
+chosen in that cycle and made in the next, in this order:
 
-A header of port B can therefore wait for the lookup of port A, whose turn it
-is, then for a cut (its read, two cycles of latency and its write), then for
-the frame end of port A, and then for the read of a final descriptor, which
-outranks it. The worst header stall is 7 core cycles by analysis of the RTL.
-The directed case of the segment run builds a cut, the other port's frame end
-in the cut's fifth cycle and then a final-descriptor read, and measured a
-stall of 6 cycles (run 016).
+1. the row write of a segment cut,
+2. the frame ends, the two ports in turn,
+3. the header reads, the two ports in turn,
+4. the start of a descriptor, the read of a final descriptor or of a cut.
 
-A fix lets a descriptor read start only in a cycle in which no header waits,
-and header reads no longer give way to a descriptor start. A header then
-waits at most for the rest of a cut and one access of the other port, so the
-worst stall is 4 cycles, and the directed case measured 4 in simulation with
-the fix (run 016). The fix is not in the layout of release 1.2 (section 14),
-so the block of release 1.2 keeps the worst stall of 7 cycles, which section
-11.1 budgets.
+A descriptor starts only in a cycle in which no header waits, no frame end is
+granted and no other descriptor is under way. A cut holds off header reads
+from its row read to its row write, so no frame can start on a chain while it
+is cut. An idle timeout makes no access of its own. It closes the entry,
+whose final descriptor then reads the row like any other.
+
+A cut also starts only while no header is open on either port and neither
+port holds its end word. A header is open from the cycle after its first
+word (W0) leaves the FIFO until its row read is granted (``header_open``). A
+port holds its end word while the word is at the head of its FIFO in the
+body of the frame, or while the port waits in its end state (``ending``).
+Section 5.4 gives the whole cut rule. The cycles of a cut are given below,
+from the cycle ``c`` in which it starts. In the three cycles in which
+``segment_busy`` is high no header read is given the slot, and in the last
+of them no frame end either.
+
+=====  ===============================================  ====================
+Cycle  Cut                                              Slot
+=====  ===============================================  ====================
+c      Start (``desc_start``), with no header open or   row read of the cut
+       waiting and no end word held
+c+1    Row read in the SRAM                             no header read
+c+2    Row out of the SRAM                              no header read
+c+3    Row registered with the new head page            row write of the cut
+=====  ===============================================  ====================
+
+A header waits at most 1 core cycle for its row read. Let W5 of port A reach
+the head of its FIFO in cycle ``r``. The header words leave the FIFO one a
+cycle, so W0 left it in cycle ``r - 5`` at the latest, and the header is
+open from ``r - 4``. The next table gives the longest wait, and the reasons
+follow it.
+
+==========  ================================================================
+Cycle       Slot
+==========  ================================================================
+r-5         Last cycle in which a cut can start, as W0 leaves the FIFO
+r-4, r-3    No header read (``segment_busy``), no header waits yet
+r-2         Row write of the cut, no header waits yet
+r           Frame end of port B, or the header read of port B in its turn
+r+1         Header read of port A (cycle 0 of the pipeline)
+==========  ================================================================
+
+* A cut cannot hold the header. It starts in ``r - 5`` at the latest, so its
+  row write falls in ``r - 2`` at the latest.
+* A descriptor read never adds to the wait. None can start while the header
+  waits, and a final descriptor that started earlier takes the SRAM in the
+  cycle after its start and holds off nothing.
+* Port A's own frame end cannot be pending, because the port is in its
+  header.
+* Port B can take only one slot. After its frame end it needs six header
+  words, one a cycle, before its header read, and after its header read its
+  frame end comes 5 cycles later at the earliest.
+
+An RTL assertion checks the bound of 1 cycle, and ``make proof`` proves it
+by k-induction (run 0NN). In release 1.2 a descriptor start outranked the
+header reads, and a header could wait 7 cycles by analysis (6 measured).
+The header-stall fix alone, with descriptor starts placed behind the header
+reads, still let a cut that started just before W5 arrived hold the header
+for its 3 busy cycles, a wait of 4 cycles. That bound left the line FIFO no
+word of margin (section 11.1), which is why a cut now waits for open
+headers and held end words.
 
 The pipeline reads the protocol state in cycles 0 to 3 and writes it later,
 so it keeps these rules.
@@ -331,21 +376,18 @@ committed frame, and the entry is freed.
 -----------------------------------
 
 A sequence is delivered when a frame with End_Sequence commits. Its entry is
-closed and a final descriptor is queued. In release 1.2 a segment is wanted
-while
+closed and a final descriptor is queued. A segment is wanted while
 
 ``F + D < 231 - P``
 
 where ``F`` is the free pages, ``D`` the pages in queued or host-owned
 descriptors not yet returned, and ``P`` the pages that the frames in flight
 hold. The threshold of 231 = 7 x 33 pages is the backing of all six credits
-and one more, withheld credits included. In release 1.1 a segment is wanted
-while
+and one more, withheld credits included. This trigger came with release 1.2
+as an ECO of the layout of release 1.1 (section 14), and from release 1.3 it
+is part of the RTL. Release 1.1 wanted a segment while
 
 ``(F - R) + D < 33``
-
-and the layout of release 1.1 still implements this rule. Release 1.2 is an
-ECO of that layout (section 14).
 
 A segment is cut only while the trigger wants one, and only from an open
 entry with no frame in flight and at least one full page. Of those entries,
@@ -358,9 +400,9 @@ head is the old tail (or the chain is empty), and the start offset moves on
 by 64 bytes per page cut. The cut is one row read and one row write.
 
 Counting ``D`` as well as the free pages stops repeated cuts while returned
-pages are on their way. Neither rule counts the backing of held credits as
-room, so the trigger fires when the free pages all back held credits, as
-they do when one port is idle and the other sends a long sequence.
+pages are on their way. Neither trigger counts the backing of held credits
+as room, so a segment is wanted when the free pages all back held credits,
+as they do when one port is idle and the other sends a long sequence.
 
 With ``W`` credits withheld, ``R = 33 x (6 - W) - P`` (section 5.2), so the
 rule of release 1.1 is ``F + D < 231 - 33 x W - P``. The two rules are equal
@@ -372,7 +414,7 @@ for eight- and sixteen-frame sequences of maximum frames on both ports, and
 old rule leave longer chains, so the host reads and returns their pages
 later, and the releases fall behind (section 11.6).
 
-Only the trigger changes in release 1.2. The entry condition and the backing
+Only the trigger changed in release 1.2. The entry condition and the backing
 of a credit release (section 5.2, ``release_need`` and ``page_ok`` in the
 RTL) stay as they were, and the trigger has its own threshold. A cut only
 moves pages from an open chain to ``D`` and changes neither ``F`` nor ``R``,
@@ -381,6 +423,67 @@ trigger as the old one with all seven credits counted (``held_after`` fixed
 at 7) would also move the backing of a release, and in the
 interleaved-sequence case of the segment run it would stop port B within
 three frames (Design review, finding DR15).
+
+A cut starts only when three more conditions hold, besides the trigger and
+the entry condition above:
+
+* no header is open on either port (``header_open``, section 3),
+* neither port holds its end word (``ending``, section 3),
+* at least 64 core cycles have passed since the previous cut started. A
+  counter (``cut_spacing``) is loaded with 63 when a cut starts and counts
+  down to 0.
+
+A segment that is wanted meanwhile waits. A cut holds the context SRAM from
+its row read to its row write, and of those cycles only the row write can
+delay a frame end. What each condition buys is given below. The counts are
+the worst write-side counts of the line FIFO at a commit by the budget of
+section 11.1, with port B winning every meeting that the RTL allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Condition
+     - Effect
+     - Worst count without it
+   * - No open header
+     - A cut starts at the latest as W0 leaves the FIFO and has written its
+       row before W5 arrives, so a header waits at most 1 cycle instead of
+       4 (section 3).
+     - 14, no margin
+   * - No end word held
+     - A cut's row write delays a frame end only if the end word reached
+       the head after the cut started, and by 1 cycle. An end word that
+       already waits for the packer's write is not held further.
+     - 12, unchanged
+   * - Spacing of 64 cycles
+     - At most one row write falls on the end words of any three
+       consecutive frames of one port, and the cut rate stays far below
+       what the store can take.
+     - 12, unchanged
+
+The open-header condition alone gives the margin of section 11.1. The
+other two conditions do not change the worst count, because a row write
+that meets an end word can only move the frame end by the 1 cycle that the
+packer's lost write port would otherwise take. They bound the end word's
+wait at 4 cycles from the head of the FIFO (section 11.6), and keep a run
+of short frames from meeting a row write at every frame end.
+
+The window for the spacing is set by short frames. A row write can delay an
+end word only if its cut starts in the 2 cycles before the end word reaches
+the head. With frames of one or two payload words back to back, the end
+words of one port reach the head 18 to 20 core cycles apart, so a spacing of
+64, the power of two above three such frames and a 6-bit counter, lets a
+row write fall on at most one end word in three.
+
+The rule costs no line rate. With maximum frames on both ports the trigger
+wants about one cut per frame of each port, because each frame end cuts the
+longest chain (section 11.6). That is two cuts in the 611 core cycles
+(5.1 us) of a frame, against the nine that the spacing allows. A cut that
+the spacing holds back waits at most 63 cycles (0.53 us), and a cut held by
+an open header or an end word waits while those last, at most 7 cycles for
+a header and 5 for an end word of each port in a frame of 611 cycles. The
+long-sequence case gives 100% of line rate (run 0NN).
 
 5.5  Exchange table
 -------------------
@@ -774,77 +877,154 @@ given in the Integration notes.
 
 The line FIFO must never overflow, since the line cannot be stopped. The
 write side writes one word per line cycle (9.411 ns) and the read side reads
-one word per core cycle (8.368 ns), 9/8 faster. The depth follows from the
-longest time in which words arrive but cannot be read. The terms are given
-below for the worst header stall of the RTL of releases 1.1 and 1.2 (7
-cycles), for the stall that the directed case measured (6 cycles) and for
-the header-stall fix (4 cycles), all of section 3.
+one word per core cycle (8.368 ns), 9/8 faster. The FIFO has 16 rows. The
+front end commits a data word only while it counts at most 14 words in use
+(``DATA_LEVEL_LIMIT``), and cuts the frame off otherwise. Its count
+(``fifo_used``) is the write pointer less the synchronized read pointer, plus
+the word in its write register. The two rows above the limit take the word
+being committed and the frame's end word. An RTL assertion asks for one word
+of margin, a count below 14 at every commit of a data word.
 
-==============================================================  ========  ========  =======
-Term (core cycles)                                              Analysis  Measured  Fix
-==============================================================  ========  ========  =======
-Read pause in cycles 1 to 3 of the header pipeline              3         3         3
-Worst header stall (section 3)                                  7         6         4
-Wait for a free page                                            1         1         1
-Write pointer synchronizer (two flops and the sampling phase)   3         3         3
-Total                                                           14        13        11
-==============================================================  ========  ========  =======
+The count follows from the time a word stays in the FIFO. Let a word be
+written into its row at ``w`` and loaded into the read register at ``l``,
+and let ``D`` be the longest ``l - w``. At a commit the write side counts the
+words written up to the edge that starts the cycle, and subtracts the read
+pointer that it sampled one line cycle earlier through two flops. The oldest
+word that it still counts was therefore loaded at that sampling edge or
+later, at most one line cycle before the edge of the count. The words
+written from it to the edge are at most ``floor(D / 9.411 ns) + 2``, and
+the word in the write register adds one, so
+the worst count at a commit is
 
-The words that arrive in that time are counted in the next table. The write
-side sees the read pointer up to 3 line cycles late, and it keeps one word
-for the frame's end word. The depth is 16, a power of two for the Gray
-pointers.
+``floor(D / 9.411 ns) + 3``
 
-============================================  ========  =========  =========
-Item                                          Analysis  Measured   Fix
-============================================  ========  =========  =========
-Time of the total                             117.2 ns  108.8 ns   92.0 ns
-Words that arrive in it, at most              13        12         10
-Words counted by the write side               16        15         13
-With the end word                             17        16         14
-Margin against the depth of 16                -1        0          2
-============================================  ========  =========  =========
+A word is loaded 2 to 3 core cycles after its write, by the two flops of the
+write pointer synchronizer and the sampling phase, while the reads keep up.
+Every cycle in which the read side pauses with words waiting adds to ``D``
+of the words behind, and every word read without a pause takes back the
+1.043 ns by which a core cycle is shorter than a line cycle. The pauses of a
+frame follow from the RTL. They are given below for the worst first payload
+words: a first frame of its sequence, so that the first word needs a new
+page, placed at an even position. Cycle ``r`` is the cycle in which W5
+reaches the head of the FIFO, and port B sends at the same time.
 
-The RTL of releases 1.1 and 1.2 therefore keeps no margin, and the worst
-case of the budget exceeds the depth by one word. The worst level that the
-write side counted is 12 of 15 words in the directed case of the segment run
-(run 016), and at most 11 in every other run (runs 014 and 016). An RTL
-assertion of release 1.2 checks that the write side never counts more than
-15 words. It has not fired in any run.
+=============  ==========================================================  ==========
+Cycle          Port A                                                      Loaded at
+                                                                           its end
+=============  ==========================================================  ==========
+r              W5 waits for port B's header read or frame end (section 3)
+r+1            W5 read, cycle 0 of the pipeline                            P0
+r+2 to r+4     Cycles 1 to 3 of the pipeline
+r+5            P0 asks for a page, and port B takes the page bus
+r+6            P0 taken, alone into the packer's pair slot                 P1
+r+7            P1 waits for the pair slot, whose word loses the store
+               write port to port B
+r+8            P1 waits, the pair slot is written
+r+9            P1 taken into the pair slot                                 P2
+r+10           P2 taken into the low register, one word a cycle from now   P3
+=============  ==========================================================  ==========
 
-The wait for a free page adds to the header terms, because the first payload
-word after the header can need a new page. The page bus carries one page a
-cycle, so when both ports ask in the same cycle one of them waits, and it is
-granted in the next cycle, since the other port cannot ask again for at
-least 10 core cycles (16 payload words within a frame, or the end word, the
-six header words and the pipeline between frames). A port that finds the
-ready queue empty is cut off instead of waiting (section 5.7). A wait for the
-free list could last 6 core cycles. The other port takes the page of the
-first pop, the next pop comes 4 cycles later and yields to that port's
-rollback splice, and its page is granted a cycle after the pop. The FIFO
-cannot take that, since every further cycle of wait lets up to one more word
-arrive. An RTL assertion checks that no port waits more than 1 cycle.
+From ``r`` to ``r+9`` the port loads 3 words in 10 cycles, a pause of 7
+cycles: 1 of header wait, 3 of pipeline, 1 of page wait, 1 for the pair slot
+of the word taken alone and 1 for the lost write port. A frame whose first
+word lies at an odd position does not take it alone, and loses only the
+cycle of the write port. No cut can add to these pauses, since a cut never
+holds a header (section 3) and takes no part in the page or write port. The
+wait for a page lasts at most 1 cycle (section 5.7), and a port that finds
+the ready queue empty is cut off in the same cycle and goes on reading
+(``no_page`` pops the word), so a cut-off adds no pause.
 
-A port that waits one cycle behind the other port and then finds the ready
-queue empty is cut off in the next cycle, so its reads pause for 2 cycles.
-The RTL assertion does not count the cut-off cycle as a wait. This happens
-only when backing runs short after a line reset (section 5.7), and the
-reset_line run of run 010 met it. The read pause is then one cycle longer,
-which adds one word to each column above: 18 words with the end word by
-analysis, 17 for the measured stall and 15 with the fix, which then keeps 1
-word of margin.
+A frame alone has W5 loaded at most 3 core cycles after its write, and P2
+is written 3 line cycles after W5, so
 
-Between frames at least 8 line cycles pass without a FIFO write (the SOF, the
-CRC word and six primitives), and in them the core reads 9 words. A minimum
-frame needs at most 7 reads, 3 cycles of pause, 7 of stall and 1 of page
-wait, 18 core cycles or 150.6 ns, against the 15 line cycles (141.2 ns) that
-it takes on the line, so the backlog of one header can carry into the next
-frame. With the fix it needs 15 core cycles (125.5 ns), and the backlog
-clears within the frame. During payload each packer has a 64-bit register
-and loses at most one cycle to the other port at the write port, while it
-needs two reads to fill its next word, so the FIFO reads do not pause for
-the write port. The workload run, both ports at line rate with maximum
-frames, takes every frame without a cut-off.
+``D = 3 x 8.368 + 10 x 8.368 - 3 x 9.411 = 80.6 ns``
+
+which is 8.56 line cycles and gives a count of 11.
+
+The frame before can leave the read side late, so that the next W5 waits in
+the FIFO longer than the 3 cycles of the synchronizer. This takes a short
+frame whose end word meets every wait that it can, and the worst is a frame
+of two payload words. Its cycles are given below, from the cycle ``r`` of
+its W5, with the same first cycles as above.
+
+=============  ==========================================================  ==========
+Cycle          Port A, first frame (two payload words)                     Loaded at
+                                                                           its end
+=============  ==========================================================  ==========
+r to r+9       As above, P1 taken into the pair slot at ``r+9``            end word
+r+10           End word waits for the pair slot, which is written
+r+11           Frame goes to its end state
+r+12           End word asks for its slot, and the row write of a cut
+               started in ``r+9`` goes first
+r+13           Port B's frame end goes first
+r+14           End word taken                                              W0
+r+15 to r+19   W0 to W4 of the next frame taken                            W1 to W5
+=============  ==========================================================  ==========
+
+The cut may start in ``r+9`` because no header is open and the end word
+reaches the head only in ``r+10``. The pair slot's word of ``r+10`` cannot
+lose the write port again, since port A lost the meeting of ``r+7`` and
+port B's pair slot was written then, so the end word waits 4 cycles at the
+head in all. A first frame of one payload word has its end word taken in
+``r+11``, and the next W5 then comes back to the synchronizer's 2 to 3
+cycles. The next W5 is written 17 line cycles after the first one, so it
+stays
+
+``D = 3 x 8.368 + 20 x 8.368 - 17 x 9.411 = 32.5 ns``
+
+in the FIFO, 3.88 core cycles. The second frame, a long one, then has the
+pauses of the first table, and its P2 is loaded 10 cycles after its W5. A
+cut of the first frame keeps any other cut 64 cycles away (section 5.4),
+and none could add to those pauses anyway. The cases are compared below.
+Every payload word more in the first frame adds a core cycle of reads and a
+line cycle of writes, so longer first frames come out lower.
+
+=====================================================  =====================  ========  ===========  =====
+Case                                                   ``D``                  ns        Line cycles  Count
+=====================================================  =====================  ========  ===========  =====
+Frame alone, or after a frame of one payload word      ``13 Tc - 3 Tl``       80.6      8.56         11
+After a frame of two payload words                     ``33 Tc - 20 Tl``      87.9      9.34         12
+After a frame of three payload words                   ``34 Tc - 21 Tl``      86.9      9.23         12
+Header wait of 4 cycles, cut at the long frame's W5    ``16 Tc - 3 Tl``       105.6     11.23        14
+=====================================================  =====================  ========  ===========  =====
+
+``Tc`` is the core period and ``Tl`` the line period. The last row is the
+header-stall fix without the present cut rule, and is kept for comparison.
+The Interface states no clock tolerance. With the 100 ppm of 4GFC on
+``line_clk``, and the same taken for ``core_clk`` in the opposite direction,
+``D / Tl`` grows by less than 0.01 line cycles, which leaves every count
+above unchanged.
+
+The worst count at a commit is therefore 12 words, two below
+``DATA_LEVEL_LIMIT``. The RTL assertion, which asks for a count below 14,
+holds with one word to spare. The worst case needs port B to win the
+header slot, the page bus, the write port and the frame
+end against port A at the cycles of the tables, and a cut to start in the
+one cycle given. The directed cases of the segment run measure the level
+(run 0NN).
+
+From ``r+10`` of a long frame the read side takes one word a cycle against
+one word a line cycle, and loses a cycle only where its pair slot meets
+that of port B and it is not its turn. The loser of a meeting pauses a
+cycle and falls out of step with the other port, so a second loss needs a
+pause of port B in between, and port A loses at most every other meeting.
+Such later losses are bounded here only by the turns. Each costs 8.368 ns
+against the 8.34 ns that the 8 words read before the next possible loss
+take back. The level therefore stays at that of P2 unless port B pauses
+twice in every 9 cycles, which its own line rate does not allow for long.
+The directed cases measure the level (run 0NN).
+
+A wait for the free list could last 6 core cycles, which the FIFO cannot
+take, so a port that finds the ready queue empty is cut off instead of
+waiting (section 5.7). The page bus carries one page a cycle, and when both
+ports ask in the same cycle one of them waits 1 cycle and is granted or cut
+off in the next, since the other port cannot ask again for at least 10 core
+cycles. An RTL assertion checks that no port waits more than 1 cycle. After
+a line reset with backing short, a port can wait 1 cycle behind the other
+port and then find the queue empty. The cycle of that cut-off pops the word
+(``no_page``), so the reads pause only for the 1 cycle of the wait, which
+the budget above holds. Release 1.2 counted one more word for this case,
+which the RTL does not show.
 
 11.2  Header-to-store latency
 -----------------------------
@@ -927,15 +1107,16 @@ Step                                                       Time
 =========================================================  ==============
 End word written into the line FIFO                        2 line cycles
 Write pointer synchronizer                                 3 core cycles
-Header pipeline pause and worst stall before the end word  10 core cycles
+Pipeline pause, header wait and end-word waits             7 core cycles
 Commit and release decision                                2 core cycles
 Released count synchronizer and R_RDY flop                 4 line cycles
-Total                                                      20 line cycles
+Total                                                      17 line cycles
 =========================================================  ==============
 
-The stall is the worst of section 3 (7 cycles). The bound of 32 line cycles
-leaves 12 line cycles over this estimate, and the sender's limit of 36
-leaves 4 more.
+The header waits at most 1 cycle (section 3), and the end word up to 3 more
+for the packer, a cut's row write and the other port's frame end (section
+11.1). The bound of 32 line cycles leaves 15 line cycles over this estimate,
+and the sender's limit of 36 leaves 4 more.
 
 With maximum frames the pages, not the turnaround, set the pace. Let ``C`` be
 the committed pages of open chains. The free pages, ``C``, ``D`` and the
@@ -1046,12 +1227,12 @@ in the model.
 
 Reading the RTL beside the models showed where it differed from the first
 form of these documents: a cut can stall a header for 5 cycles, not 4 (a
-later reading found 7, which section 3 now gives), final descriptors of
-different sequences leave lowest entry first (the Interface now promises
-order only within a sequence), returned pages join the free list at its tail,
-and the part-filled tail flag was missing from the list of entry flops. The
-wait for a free page was missing from the line FIFO budget (section 11.1 now
-bounds it).
+later reading found 7 in the RTL of releases 1.1 and 1.2, section 3), final
+descriptors of different sequences leave lowest entry first (the Interface
+now promises order only within a sequence), returned pages join the free
+list at its tail, and the part-filled tail flag was missing from the list of
+entry flops. The wait for a free page was missing from the line FIFO budget
+(section 11.1 now bounds it).
 
 
 13  Spare cells
@@ -1176,7 +1357,8 @@ Largest register distance to a cluster      315.1 um (bound 320 um)
 ``make handoff`` writes the list of every spare and tie cell with its cell,
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make
 signoff`` holds the layout to this section. The layout of release 1.2 holds
-the same spares, since its ECO uses none (section 14.3).
+the same spares, since its ECO uses none (section 14.3). Release 1.3 has a
+layout and a spare mix of its own (section 15).
 
 13.6  Metal-only change
 -----------------------
@@ -1199,11 +1381,14 @@ with a change of no function.
 14.1  Change
 ------------
 
-Release 1.2 changes the segment trigger of section 5.4 and nothing else of
-the function. It is made as a functional ECO on the layout of release 1.1.
-The RTL, testbench and flow of release 1.1 are kept, and the build applies
+This section is the record of release 1.2 (commit f65e87e), which is built
+from that commit. The present RTL is that of release 1.3 (section 15).
+
+Release 1.2 changed the segment trigger of section 5.4 and nothing else of
+the function. It was made as a functional ECO on the layout of release 1.1.
+The RTL, testbench and flow of release 1.1 were kept, and the build applied
 the change as a patch to a copy of the RTL and testbench. The patched
-netlist is the reference of the ECO.
+netlist was the reference of the ECO.
 
 14.2  Metal-only attempt
 ------------------------
@@ -1219,21 +1404,21 @@ to 2.01 ns. The change was therefore not made on the spares.
 14.3  All-layer ECO
 -------------------
 
-The change is made as an all-layer ECO (run 018). The fan-in of the changed
-register is taken from the synthesized netlist of the patched RTL back to
-nets that the layout already has, and its 61 gates are added as cells placed
-beside their inputs. Every cell of release 1.1 is locked in its place, the
-clock tree is kept, repair sizes and buffers only the added logic and the
-nets that it touches, and only the touched nets are routed again. No spare
-cell is used, and no flop is added.
+The change was made as an all-layer ECO (run 018). The fan-in of the changed
+register was taken from the synthesized netlist of the patched RTL back to
+nets that the layout already had, and its 61 gates were added as cells
+placed beside their inputs. Every cell of release 1.1 was locked in its
+place, the clock tree was kept, repair sized and buffered only the added
+logic and the nets that it touched, and only the touched nets were routed
+again. No spare cell was used, and no flop was added.
 
-``scripts/eco_cone.py`` finds the registers whose next state differs by
-random simulation of both netlists, and writes the new logic as the edit
-list ``eco/segment_trigger.eco``. ``flow/cell_eco.tcl`` applies the list to
-the final database of release 1.1, and ``flow/eco_timing.tcl`` reports the
-changed paths. The equivalence check of the sign-off command proves the ECO
-layout's netlist equal to the patched design. The commands are given in the
-Integration notes, section 12.
+At commit f65e87e, ``scripts/eco_cone.py`` finds the registers whose next
+state differs by random simulation of both netlists, and writes the new
+logic as the edit list ``eco/segment_trigger.eco``. ``flow/cell_eco.tcl``
+applies the list to the final database of release 1.1, and
+``flow/eco_timing.tcl`` reports the changed paths. The equivalence check of
+the sign-off command proved the ECO layout's netlist equal to the patched
+design. The commands are given in the Integration notes, section 12.
 
 14.4  Header-stall fix
 ----------------------
@@ -1243,5 +1428,91 @@ the next state of 437 registers, because every lookup grant and every line
 FIFO read follows it. As an all-layer ECO copied from the patched netlist it
 took 1,523 cells with repair and missed flow setup by 0.704 ns, on paths
 through the exchange match into the ``entry_pages`` registers of
-``u_xchg`` (run 018). It is left for a later release with new base masks,
-and release 1.2 keeps the line FIFO budget of section 11.1 without margin.
+``u_xchg`` (run 018). It was therefore left for release 1.3, which has new
+base masks. Release 1.2 keeps the header wait of 7 cycles and the line FIFO
+budget of release 1.1, which counted one word more than the depth.
+
+
+15  Release 1.3
+===============
+
+15.1  Change
+------------
+
+Release 1.3 is implemented again from synthesis, for the same slot of the
+chip. Its RTL holds the changes below against release 1.2, and release
+1.2's patches, edit lists and make targets are gone from the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Segment trigger
+     - The trigger of release 1.2 (section 5.4) is part of the RTL. The
+       entry condition, ``release_need`` and ``page_ok`` are unchanged.
+   * - Context SRAM order
+     - A cut's row write, frame ends, header reads, then descriptor starts,
+       and a descriptor starts only while no header waits (section 3).
+   * - Cut rule
+     - A cut starts only while no header is open and no end word is held on
+       either port, and at least 64 core cycles after the previous cut
+       (``header_open``, ``ending``, ``cut_spacing``). A header waits at
+       most 1 cycle, against 7 in release 1.2 (sections 3 and 5.4).
+   * - Front-end assertion
+     - At every commit of a data word the front end asserts a count below
+       ``DATA_LEVEL_LIMIT``, one word of margin (section 11.1).
+
+The function at the ports is otherwise that of release 1.2. Segment
+descriptors can come later, by up to 63 core cycles for the spacing and
+while a header or a frame end is under way, and the line FIFO keeps two
+words of margin below its limit (section 11.1; Interface, sections 2.6 and
+3.5).
+
+15.2  What stays
+----------------
+
+The outline, the pin shapes, the pin order and the macro places are those
+of release 1.2, so the block fits its slot without a change of the chip
+floorplan. The cells, the clock tree, the routing, the scan chains and the
+spares are new. The spare mix is revised towards XOR and XNOR cells, adders
+and flops, with the clusters weighted towards the buffer manager and the
+sequence unit. Section 13
+gives the mix and the figures of the layout.
+
+15.3  Verification
+------------------
+
+The release is verified as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Content
+     - Result
+   * - Header wait proof
+     - ``make proof`` proves the bound of 1 cycle of section 3 on the
+       sequence unit by k-induction. ``make proof-bad`` runs the same proof
+       on the sequence unit of release 1.2, and on this unit with cuts
+       started regardless of open headers, and both must fail.
+     - run 0NN
+   * - Bench
+     - The whole testbench on the RTL and on the final netlist, with the
+       RTL assertions of sections 3, 5.7 and 11.1.
+     - run 0NN
+   * - Directed cases
+     - Two cases of the segment run: a short frame with cuts wanted close
+       to its header and end word, followed by a long frame (the line FIFO
+       level of section 11.1), and a line reset with an empty ready queue
+       (the 1-cycle pause of section 11.1).
+     - run 0NN
+   * - Sign-off
+     - The sign-off command on the new layout.
+     - run 0NN
+
+The header-wait case of release 1.2 needs a descriptor read or a cut while
+a header waits, which cannot occur in release 1.3. The case measures a wait
+of at most 1 cycle (run 0NN).
