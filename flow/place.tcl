@@ -34,8 +34,32 @@ if {$::env(FLOW_STEP) eq "stitch"} {
 #  Placement
 # ------------------------------------------------------------------------------
 
-# Input ports get a buffer each; synthesis has put one on every output
+# Input ports get a buffer each. Synthesis puts a buffer on an output whose
+# register feeds nothing else, but a register that also feeds logic drives
+# its port straight (the APB read data that the slave holds), and repair
+# then buffered the logic side of one such net and left the port on the
+# register. Such a port gets a buffer of its own, and the logic stays on the
+# register's net.
 buffer_ports -inputs
+
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set net   [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name port_buffer -net_name port_driver]
+  set driver_net [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
+  foreach pin $loads {
+    set iterm [$block findITerm [get_full_name $pin]]
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  incr port_buffers
+}
+puts "place: $port_buffers output ports that shared a net with logic got a buffer of their own"
 
 global_placement -timing_driven -skip_initial_place -density $place_density
 
