@@ -160,11 +160,13 @@ puts "eco: wires of $touched nets removed for routing again"
 # Trunks that the router wrote as single-width taper for longer than pin
 # access (4 um, as the trunk report counts it) are routed again ahead of all
 # other nets. In a crowded spot the first route gives up the rule near a
-# pin, and routed first the same net found room for it.
-proc tapered_trunks {def_path limit} {
-  global dbu
+# pin; the gated trunks of the exchange entries meet in a few spots, where
+# forty of them can pass within 30 um. The trunks that pass within 15 um of
+# a taper are therefore routed again too, after it, and the routed result is
+# looked at again, for up to three rounds.
+proc trunk_wires {def_path} {
   set channel [open $def_path]
-  set nets {}
+  set wires {}
   set net ""
   set rule 0
   set in_nets 0
@@ -183,33 +185,83 @@ proc tapered_trunks {def_path limit} {
     if {[string first NONDEFAULTRULE $line] >= 0} {
       set rule 1
     }
-    if {$rule && [regexp {Metal[45] TAPER \( (-?[0-9]+) (-?[0-9]+) \) \( (\S+) (\S+) \)} $line -> x0 y0 x1 y1]} {
+    if {$rule && [regexp {Metal[1-5]( TAPER)? \( (-?[0-9]+) (-?[0-9]+) \) \( (\S+) (\S+) \)} $line -> taper x0 y0 x1 y1]} {
       set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
       set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
-      if {abs($x1 - $x0) + abs($y1 - $y0) > $limit * $dbu} {
-        lappend nets $net
-      }
+      lappend wires [list $net [expr {$taper ne ""}] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                                     [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
     }
   }
   close $channel
-  return [lsort -unique $nets]
+  return $wires
+}
+
+# Tapered trunks, then the trunks near their tapers, as two lists of names
+proc tapered_trunks {def_path limit reach} {
+  global dbu
+  set wires [trunk_wires $def_path]
+  set tapered {}
+  set boxes {}
+  foreach wire $wires {
+    lassign $wire net taper x0 y0 x1 y1
+    if {$taper && ($x1 - $x0) + ($y1 - $y0) > $limit * $dbu} {
+      lappend tapered $net
+      set margin [expr {round($reach * $dbu)}]
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  set tapered [lsort -unique $tapered]
+  set near {}
+  foreach wire $wires {
+    lassign $wire net taper x0 y0 x1 y1
+    if {$net in $tapered || $net in $near} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box llx lly urx ury
+      if {$x0 <= $urx && $x1 >= $llx && $y0 <= $ury && $y1 >= $lly} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  return [list $tapered $near]
+}
+
+proc destroy_wires {names} {
+  global block
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set tapered [tapered_trunks [file rootname $::env(FLOW_DB)].def 4.0]
-foreach name $tapered {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+lassign [tapered_trunks [file rootname $::env(FLOW_DB)].def 4.0 15.0] tapered near
+destroy_wires [concat $tapered $near]
 puts "eco: [llength $tapered] trunk nets with taper beyond pin access routed again first: [join $tapered {, }]"
+puts "eco: [llength $near] trunk nets near them routed again"
 
 global_route -end_incremental -congestion_report_file $output/5_eco_congestion.rpt
 if {[llength $tapered]} {
   detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1 -first_nets $tapered
 } else {
   detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  write_def $output/5_eco_taper.def
+  lassign [tapered_trunks $output/5_eco_taper.def 4.0 15.0] tapered near
+  puts "eco: round $round, [llength $tapered] trunk nets with taper beyond pin access, [llength $near] near them: [join $tapered {, }]"
+  if {![llength $tapered]} {
+    break
+  }
+  global_route -start_incremental
+  destroy_wires [concat $tapered $near]
+  global_route -end_incremental
+  detailed_route -output_drc $output/5_eco_drc.rpt -verbose 1 -first_nets $tapered
 }
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
