@@ -329,13 +329,13 @@ bench-sim:
 	    $(BENCH_PROBES) --top fcrx_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1 || status=1; \
 	  test "$$(tail -1 $(BENCH_DIR)/$$run.log)" = "BENCH PASS" || status=1; \
 	  grep -q '^FIGURE line_fifo_level_max' $(BENCH_DIR)/$$run.log || status=1; \
-	  echo "$$run: $$(grep -hE '^(BENCH (PASS|FAIL)|CASE .*FAIL|FIGURE (line_rate_pct|long_sequence_line_rate_pct|line_fifo_level_max|page_wait_max_cycles|header_stall_max_cycles))' \
+	  echo "$$run: $$(grep -hE '^(BENCH (PASS|FAIL)|CASE .*FAIL|FIGURE (line_rate_pct|long_sequence_line_rate_pct|line_fifo_level_max|page_wait_max_cycles|header_stall_max_cycles|line_fifo_room_cutoffs|dr[0-9]+_[a-z_]+))' \
 	    $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
 	done; exit $$status
 
-# The level and page-wait checks must fail when their limits are set below
-# what the workload and the page-wait case reach
-PROBE_CASES ?= workload +fifo_level_limit=4:line FIFO: the write side counts|segment +page_wait_bound=0:page wait: a port waited
+# The level, page-wait and header-stall checks must fail when their limits
+# are set below what the workload and the page-wait case reach
+PROBE_CASES ?= workload +fifo_level_limit=4:line FIFO: the write side counts|segment +page_wait_bound=0:page wait: a port waited|workload +header_stall_bound=0:header waited
 
 bench-probes-bad:
 	@mkdir -p $(BENCH_DIR)
