@@ -680,7 +680,10 @@ $(SPARE_ECO_DIR)/inputs.sha256: FORCE
 
 spare-eco: $(SPARE_ECO_DIR)/7_eco.odb
 
-# Opens are looked for once more by metal alone, in a session of their own
+# Opens are looked for once more by metal alone, in a session of their own,
+# on the start and on the result: the change must add no fault. The router
+# leaves rings of wire on a few nets that a pin or touching metal closes,
+# which its check lists, and those of the start are listed and not counted.
 $(SPARE_ECO_DIR)/7_eco.odb: $(SPARE_ECO_DIR)/inputs.sha256
 	$(PNR_ENV) FLOW_DB=$(SPARE_ECO_START) FLOW_OUTPUT=$(SPARE_ECO_DIR) ECO_EDITS=$(ECO_EDITS) \
 	  FLOW_ROUTE_OPTIONS="$(SPARE_ROUTE_OPTIONS)" \
@@ -688,10 +691,18 @@ $(SPARE_ECO_DIR)/7_eco.odb: $(SPARE_ECO_DIR)/inputs.sha256
 	  || { grep -h '^spare_eco:' $(SPARE_ECO_DIR)/spare_eco.log; tail -5 $(SPARE_ECO_DIR)/spare_eco.log; exit 1; }
 	@grep -h '^spare_eco:' $(SPARE_ECO_DIR)/spare_eco.log
 	@grep -h 'DRT-0199' $(SPARE_ECO_DIR)/spare_eco.log | tail -1
-	@printf 'read_db %s\nexit [expr {[check_wiring -verbose] > 0}]\n' $@ > $(SPARE_ECO_DIR)/check_wiring.tcl
-	$(LAYPNR) -exit $(SPARE_ECO_DIR)/check_wiring.tcl > $(SPARE_ECO_DIR)/check_wiring.log 2>&1 \
-	  || { grep -h 'DRT-99' $(SPARE_ECO_DIR)/check_wiring.log | head -20; exit 1; }
-	@grep -h 'check_wiring:' $(SPARE_ECO_DIR)/check_wiring.log
+	@for db in start:$(SPARE_ECO_START) eco:$@; do \
+	  printf 'read_db %s\nputs "check_wiring: [check_wiring -verbose] faults"\n' $${db#*:} > $(SPARE_ECO_DIR)/check_wiring_$${db%%:*}.tcl; \
+	  $(LAYPNR) -exit $(SPARE_ECO_DIR)/check_wiring_$${db%%:*}.tcl > $(SPARE_ECO_DIR)/check_wiring_$${db%%:*}.log 2>&1 \
+	    && grep -q '^check_wiring: [0-9]* faults' $(SPARE_ECO_DIR)/check_wiring_$${db%%:*}.log \
+	    || { tail -5 $(SPARE_ECO_DIR)/check_wiring_$${db%%:*}.log; echo "check_wiring did not run on $${db#*:}"; rm -f $@; exit 1; }; \
+	done
+	@grep -vE '^(\[|generated-by|read |check_wiring: )' $(SPARE_ECO_DIR)/check_wiring_start.log | sort > $(SPARE_ECO_DIR)/wiring_start.txt
+	@grep -vE '^(\[|generated-by|read |check_wiring: )' $(SPARE_ECO_DIR)/check_wiring_eco.log | sort > $(SPARE_ECO_DIR)/wiring_eco.txt
+	@sed 's/^/check_wiring: in the start, /' $(SPARE_ECO_DIR)/wiring_start.txt
+	@comm -13 $(SPARE_ECO_DIR)/wiring_start.txt $(SPARE_ECO_DIR)/wiring_eco.txt > $(SPARE_ECO_DIR)/wiring_new.txt
+	@echo "check_wiring: $$(wc -l < $(SPARE_ECO_DIR)/wiring_new.txt) faults that the start does not have"
+	@test ! -s $(SPARE_ECO_DIR)/wiring_new.txt || { cat $(SPARE_ECO_DIR)/wiring_new.txt; rm -f $@; exit 1; }
 
 $(SPARE_ECO_DIR)/7_eco.def $(SPARE_ECO_DIR)/7_eco.v $(SPARE_ECO_DIR)/7_eco.spef: $(SPARE_ECO_DIR)/7_eco.odb
 
