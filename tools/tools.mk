@@ -729,12 +729,15 @@ $(SPARE_ECO_DIR)/fcrx.gds: $(SPARE_ECO_DIR)/7_eco.odb flow/stream.py
 # frozen. The start is given as DEF, since OpenROAD cannot read the router's
 # database. The spares that the edit list wires in keep their cells and
 # places, so they are named in the reason and not under except, which fails
-# on a name that matches no change.
+# on a name that matches no change. The block's own [frozen] section, which
+# holds the slot of release 1.2, gives way to the one of the change.
 $(SPARE_ECO_DIR)/fcrx.toml: signoff/fcrx.toml $(ECO_EDITS) $(SPARE_ECO_DIR)/fcrx.gds
 	sed -e 's|^def *= .*|def   = "$(SPARE_ECO_DIR)/7_eco.def"|' \
 	    -e 's|^gds *= .*|gds   = "$(SPARE_ECO_DIR)/fcrx.gds"|' \
-	    -e 's|^synth *= .*|synth = "$(SYNTH_DIR)/fcrx.v"|' signoff/fcrx.toml > $@.new
+	    -e 's|^synth *= .*|synth = "$(SYNTH_DIR)/fcrx.v"|' \
+	    -e '/^\[frozen\]$$/,/^$$/d' signoff/fcrx.toml > $@.new
 	@test $$(grep -cE '^(def|gds|synth) += "$(BUILD)/' $@.new) -eq 3 || { echo "no [files] entries in $@.new"; exit 1; }
+	@! grep -q '^\[frozen\]' $@.new || { echo "the block's [frozen] section is still in $@.new"; exit 1; }
 	@spares=$$(sed -n 's|^[[:space:]]*connect[[:space:]][[:space:]]*\(spare_[^/[:space:]]*\)/.*|\1|p' $(ECO_EDITS) \
 	  | sort -u | paste -sd, - | sed 's/,/, /g'); \
 	  test -n "$$spares" || { echo "no spare cell connected in $(ECO_EDITS)"; exit 1; }; \
