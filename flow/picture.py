@@ -33,13 +33,6 @@ kinds = [
     ("trunk",    0x000000, "clock trunks (Metal4, Metal5)"),
 ]
 
-# Cells added by the segment trigger ECO (release 1.2) get a colour and a
-# legend row of their own, drawn under the trunks; a layout without them
-# gives the picture of release 1.1 unchanged
-with open(shapes_path) as text:
-    if any(line.startswith("eco ") for line in text):
-        kinds.insert(-1, ("eco", 0xff00ff, "cells added by the ECO"))
-
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("fcrx")
@@ -61,10 +54,9 @@ with open(shapes_path) as text:
         if kind == "die":
             die = box(values)
             top.shapes(outline).insert(die)
-        elif kind in ("spare", "eco"):
-            # A cluster is a few microns wide, so each spare, and each cell
-            # added by the ECO, is drawn 8 um larger on every side to show
-            # at the picture's scale
+        elif kind == "spare":
+            # A cluster is a few microns wide, so each spare is drawn 8 um
+            # larger on every side to show at the picture's scale
             top.shapes(layers[kind]).insert(box(values).enlarged(8.0, 8.0))
         elif kind in layers:
             top.shapes(layers[kind]).insert(box(values))

@@ -82,8 +82,6 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match spare_* [$inst getName]]} {
     set kind spare
-  } elseif {[string match eco_trigger_* [$inst getName]]} {
-    set kind eco
   } elseif {[dict exists $unit_of [$inst getName]]} {
     set kind [dict get $unit_of [$inst getName]]
   }
