@@ -198,7 +198,7 @@ r+1         Header read of port A (cycle 0 of the pipeline)
   frame end comes 5 cycles later at the earliest.
 
 An RTL assertion checks the bound of 1 cycle, and ``make proof`` proves it
-by k-induction (run 0NN). In release 1.2 a descriptor start outranked the
+by k-induction (run 022). In release 1.2 a descriptor start outranked the
 header reads, and a header could wait 7 cycles by analysis (6 measured).
 The header-stall fix alone, with descriptor starts placed behind the header
 reads, still let a cut that started just before W5 arrived hold the header
@@ -483,7 +483,7 @@ longest chain (section 11.6). That is two cuts in the 611 core cycles
 the spacing holds back waits at most 63 cycles (0.53 us), and a cut held by
 an open header or an end word waits while those last, at most 7 cycles for
 a header and 5 for an end word of each port in a frame of 611 cycles. The
-long-sequence case gives 100% of line rate (run 0NN).
+workload and the long-sequence case give 100% of line rate (run 023).
 
 5.5  Exchange table
 -------------------
@@ -1000,8 +1000,8 @@ The worst count at a commit is therefore 12 words, two below
 holds with one word to spare. The worst case needs port B to win the
 header slot, the page bus, the write port and the frame
 end against port A at the cycles of the tables, and a cut to start in the
-one cycle given. The directed cases of the segment run measure the level
-(run 0NN).
+one cycle given. The directed cases of the segment run measure a level of
+at most 8 in case DR20 and 10 in case DR22 (run 023).
 
 From ``r+10`` of a long frame the read side takes one word a cycle against
 one word a line cycle, and loses a cycle only where its pair slot meets
@@ -1012,7 +1012,7 @@ Such later losses are bounded here only by the turns. Each costs 8.368 ns
 against the 8.34 ns that the 8 words read before the next possible loss
 take back. The level therefore stays at that of P2 unless port B pauses
 twice in every 9 cycles, which its own line rate does not allow for long.
-The directed cases measure the level (run 0NN).
+No other run of the testbench measures a level above 8 (run 023).
 
 A wait for the free list could last 6 core cycles, which the FIFO cannot
 take, so a port that finds the ready queue empty is cut off instead of
@@ -1246,51 +1246,65 @@ change the metal only. Spare cells are placed for such a fix. They are
 placed in clusters, and every cluster holds the same mix, so that a small
 change of function finds all it needs in one place.
 
-The mix follows what the block's logic is made of. The synthesized netlist
-of release 1.0 is counted by function in the following table (31,500 cells,
-buffers and tie cells aside).
+The first mix followed what the block's logic is made of. The synthesized
+netlist of release 1.0 is counted by function in the following table
+(31,500 cells, buffers and tie cells aside), beside the spares of one
+cluster in releases 1.1 and 1.2 and in release 1.3.
 
-==========================  ======  =====  ==================
-Function                    Cells   Share  Spares per cluster
-==========================  ======  =====  ==================
-Flip-flop with reset        9,034   28.7%  4
-AOI (a21oi, a22oi, a221oi)  6,766   21.5%  3
-Inverter                    3,869   12.3%  2
-XOR and XNOR                2,770   8.8%   2
-NAND2                       2,434   7.7%   2
-OAI (o21ai)                 1,775   5.6%   2
-NOR2                        1,520   4.8%   1
-NAND3, NAND4                1,329   4.2%   0
-AND, OR, a21o               1,164   3.7%   0
-NOR3, NOR4                  665     2.1%   0
-Clock gate                  174     0.6%   0
-MUX2                        0       0%     1
-Buffer                      1,524   -      1
-==========================  ======  =====  ==================
+==========================  ======  =====  ========  ========
+Function                    Cells   Share  1.1, 1.2  1.3
+==========================  ======  =====  ========  ========
+Flip-flop with reset        9,034   28.7%  4         5
+AOI (a21oi, a22oi, a221oi)  6,766   21.5%  3         2
+Inverter                    3,869   12.3%  2         1
+XOR and XNOR                2,770   8.8%   2         6
+NAND2                       2,434   7.7%   2         1
+OAI (o21ai)                 1,775   5.6%   2         1
+NOR2                        1,520   4.8%   1         0
+NAND3, NAND4                1,329   4.2%   0         0
+AND, OR, a21o               1,164   3.7%   0         0
+NOR3, NOR4                  665     2.1%   0         0
+Clock gate                  174     0.6%   0         0
+MUX2                        0       0%     1         0
+Buffer                      1,524   -      1         1
+Cluster                                    18        17
+==========================  ======  =====  ========  ========
 
-The cells of one cluster are given in the next table.
+The mix of releases 1.1 and 1.2 kept to these shares, and release 1.2
+showed that it does not fit the fixes that the block is likely to need
+(Design review, finding DR24). The trigger change of release 1.2 was 61
+gates, mostly sums and a compare of page counts. Its metal-only attempt
+needed 68 spares in 13 clusters, up to 594 um from their inputs, because
+only 6 XOR or XNOR cells lay within 300 um of the trigger compare against
+about 13 that it needed (run 017). A fix of the credit, page and
+segment rules is made mainly of counters, sums and compares, so a cluster
+of release 1.3 holds 6 XOR and XNOR cells and one more flop. The NOR2, the
+MUX2, one AOI22 and one each of the OAI21, NAND2 and inverter make room for
+them.
 
-=================  =====  ==================================================
-Cell               Kind   Reason
-=================  =====  ==================================================
-sg13g2_dfrbpq_1    dff    4 flops, the largest share; a fix often adds a
-                          pipeline stage or a state bit
-sg13g2_a22oi_1     aoi22  2, the most common gate of the netlist
-sg13g2_a21oi_1     aoi21  1
-sg13g2_o21ai_1     oai21  2, the inverse function of the AOIs
-sg13g2_nand2_1     nand2  2, which also build wider NANDs, ANDs and ORs
-sg13g2_nor2_1      nor2   1
-sg13g2_xor2_1      xor2   1, for a parity, compare or counter bit
-sg13g2_xnor2_1     xnor2  1
-sg13g2_mux2_1      mux2   1; synthesis maps multiplexers to AOIs, but a fix
-                          that selects between two values needs one cell
-sg13g2_inv_2       inv    2
-sg13g2_buf_4       buf    1, strong enough to drive a net across the
-                          cluster's neighbourhood (320 um, section 13.2)
-=================  =====  ==================================================
+The kit has no adder cell. A sum bit takes two XOR or XNOR cells and its
+carry an AOI or OAI, and an AOI21 or OAI21 with one input tied makes a
+NAND2 or NOR2. The cells of one cluster are given in the next table.
 
-A cluster thus holds 18 spare cells. The wider NAND, NOR, AND and OR
-functions are built from the NAND2, NOR2 and inverters.
+=================  =====  =====  ==================================================
+Cell               Kind   Count  Use
+=================  =====  =====  ==================================================
+sg13g2_dfrbpq_1    dff    5      A state bit, a counter bit or a pipeline stage
+sg13g2_xor2_1      xor2   3      Sum bits of a counter or adder, compare bits
+sg13g2_xnor2_1     xnor2  3      The same with the other output polarity
+sg13g2_a21oi_1     aoi21  1      A carry, or a NAND2 or NOR2 with one input tied
+sg13g2_a22oi_1     aoi22  1      A select between two values, with the inverter
+sg13g2_o21ai_1     oai21  1      A carry of the other polarity, or a NAND2 or NOR2
+sg13g2_nand2_1     nand2  1      AND and OR trees, with the AOI and OAI cells
+sg13g2_inv_2       inv    1      Polarity, and the select of the AOI22
+sg13g2_buf_4       buf    1      A net across the cluster's neighbourhood
+                                 (320 um, section 13.2)
+=================  =====  =====  ==================================================
+
+A cluster thus holds 17 spare cells. Wider NAND, NOR, AND and OR functions
+are built as trees of the two-input gates. Synthesis maps the block's
+multiplexers to AOIs, so the AOI22 and the inverter take the place of the
+MUX2 of the earlier mix.
 
 13.2  Number and places
 -----------------------
@@ -1301,13 +1315,20 @@ least 40 cells, and one in each occupied quarter of a tile that holds more
 than twice the mean of the occupied tiles, so that the clusters are denser
 where the logic is dense. A cluster is centred on the cell nearest the
 centroid of its area's cells, so that it lies among the rows and not over a
-macro. Each register that is then more than 300 um (Manhattan) from every
-cluster gets a cluster of its own, farthest first.
+macro.
+
+The buffer manager (``u_bufmgr``) and the sequence unit (``u_seq``) get two
+more clusters each, because their counters and compares are where a fix of
+the credit and segment rules lands. The registers of each of the two units
+are sorted along their longer spread and cut into two equal groups, and a
+cluster is centred on the cell nearest the centroid of each group. Each
+register that is then more than 300 um (Manhattan) from every cluster gets
+a cluster of its own, farthest first.
 
 Every register of the block lies within 320 um (Manhattan) of the centre of
-a cluster, and every cluster holds a flop and every gate type. The 20 um
-above the plan's 300 um allow for legalization. The figures of the layout
-are given in section 13.5.
+a cluster, and every cluster holds the whole mix. The 20 um above the
+300 um of the placement rule allow for legalization. The figures of the
+layout are given in section 13.5.
 
 13.3  Ties, clocks and scan
 ---------------------------
@@ -1340,25 +1361,30 @@ Spares count in the utilization, and the layout picture draws them.
 13.5  Spares of the layout
 --------------------------
 
-The layout of release 1.1 holds the spares given in the following table
-(spare check of run 011, on the final layout).
+The layout of release 1.3 holds the spares given in the following table
+(spare check of the final layout, run 027).
 
-==========================================  ==========================
+==========================================  ==============================
 Item                                        Value
-==========================================  ==========================
-Clusters                                    39 (27 on the grid, 12 for
-                                            far registers)
-Spare cells                                 702, 2.23% of 31,510 logic
+==========================================  ==============================
+Clusters                                    42 (27 on the grid, 4 at the
+                                            units, 11 for far registers)
+Spare cells                                 714, 2.27% of 31,506 logic
                                             cells
-Tie cells                                   273, at most 8 inputs each
-Largest register distance to a cluster      315.1 um (bound 320 um)
-==========================================  ==========================
+Tie cells                                   252, at most 8 inputs each
+Largest register distance to a cluster      295.8 um over 9,042 registers
+                                            (bound 320 um)
+==========================================  ==============================
+
+The layouts of releases 1.1 and 1.2 held 39 clusters of the earlier mix,
+702 spares in all, with a largest register distance of 315.1 um (run 011),
+since the ECO of release 1.2 used none (section 14.3). The clusters near
+each unit of release 1.3, and the largest change that metal alone can take
+there, are given in the Integration notes, section 13.
 
 ``make handoff`` writes the list of every spare and tie cell with its cell,
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make
-signoff`` holds the layout to this section. The layout of release 1.2 holds
-the same spares, since its ECO uses none (section 14.3). Release 1.3 has a
-layout and a spare mix of its own (section 15).
+signoff`` holds the layout to this section.
 
 13.6  Metal-only change
 -----------------------
@@ -1368,11 +1394,41 @@ and via layers. It is written as an edit list that creates nets and moves
 pins between nets: a spare input leaves its tie net, a spare output joins a
 net, or a load moves to a new net. The ECO stage of the flow applies the
 list to the final database, routes only the touched nets again and refuses
-any edit that would add, remove, move or resize a cell. The sign-off
-command then runs with a ``[frozen]`` section that keeps the base layers,
-ports, pin shapes and outline of the released layout. The Integration
-notes, section 10, give the commands, and run 013 is a trial of the flow
-with a change of no function.
+any edit that would add, remove, move or resize a cell. The router's wiring
+check runs on the start and on the result, and the stage fails on any fault
+that the start does not have. The final layout of release 1.3 already holds
+two rings of Metal1 wire, on the tie net ``spare_c35_lo_3`` and on the clock
+leaf net ``clknet_leaf_1__00719_``. Each is closed by touching metal, and
+the sign-off routing check passes them. The sign-off command then runs with
+a ``[frozen]`` section that keeps the base layers, ports, pin shapes and
+outline of the released layout. The Integration notes, section 10, give the
+commands.
+
+Run 025 repeated the trial of run 013, a change of no function, on the
+layout of release 1.3. One spare buffer was put into a data net, and the
+stage gave the figures below.
+
+======================================  =================================================
+Item                                    Value
+======================================  =================================================
+Edit                                    ``spare_c02_buf_0`` (``sg13g2_buf_4``) between
+                                        ``u_dstore.capture[2][11]`` and its load
+                                        ``_41797_/B1``, 27 um away
+Nets routed again                       3 (the old net, the new net and the tie net
+                                        ``spare_c02_lo_4``)
+Other nets moved by the router          1, the clock leaf net ``clknet_leaf_1__00719_``
+Router violations                       0
+Antenna violations                      0
+Wiring faults added                     0
+Instances                               490,872 before and after, none with another
+                                        place or master
+Setup slack at the load, slow           5.652 ns before, 5.523 ns after
+Hold slack at the load, worst corner    0.489 ns before, 0.545 ns after
+Stage time                              12.7 s
+======================================  =================================================
+
+The sign-off run of the changed layout, with the frozen, equivalence, DRC,
+LVS and timing checks of both modes, is recorded with run 025.
 
 
 14  Release 1.2: segment trigger ECO
@@ -1476,10 +1532,9 @@ words of margin below its limit (section 11.1; Interface, sections 2.6 and
 The outline, the pin shapes, the pin order and the macro places are those
 of release 1.2, so the block fits its slot without a change of the chip
 floorplan. The cells, the clock tree, the routing, the scan chains and the
-spares are new. The spare mix is revised towards XOR and XNOR cells, adders
-and flops, with the clusters weighted towards the buffer manager and the
-sequence unit. Section 13
-gives the mix and the figures of the layout.
+spares are new. The spare mix is revised towards XOR and XNOR cells and
+flops, and the buffer manager and the sequence unit get two clusters each.
+Section 13 gives the mix and the figures of the layout.
 
 15.3  Verification
 ------------------
@@ -1498,21 +1553,53 @@ The release is verified as listed below.
        sequence unit by k-induction. ``make proof-bad`` runs the same proof
        on the sequence unit of release 1.2, and on this unit with cuts
        started regardless of open headers, and both must fail.
-     - run 0NN
+     - pass at depth 4, both bad units fail (run 022)
    * - Bench
      - The whole testbench on the RTL and on the final netlist, with the
-       RTL assertions of sections 3, 5.7 and 11.1.
-     - run 0NN
+       RTL assertions of sections 3, 5.7 and 11.1, its coverage and the
+       mutants of the RTL.
+     - 17 of 17 items, 28 of 30 mutants caught (run 023)
    * - Directed cases
-     - Two cases of the segment run: a short frame with cuts wanted close
-       to its header and end word, followed by a long frame (the line FIFO
-       level of section 11.1), and a line reset with an empty ready queue
-       (the 1-cycle pause of section 11.1).
-     - run 0NN
+     - Cases DR17, DR20 and DR22 of the segment run with the internal
+       probes, on the RTL of release 1.3, on commit 240e1ab (cut spacing
+       without the open-header rule) and on the RTL of release 1.2.
+     - pass on release 1.3 (run 023)
    * - Sign-off
-     - The sign-off command on the new layout.
-     - run 0NN
+     - ``make signoff`` and the release run of the sign-off command on a
+       clean clone of commit 398e3bd.
+     - run 027
 
-The header-wait case of release 1.2 needs a descriptor read or a cut while
-a header waits, which cannot occur in release 1.3. The case measures a wait
-of at most 1 cycle (run 0NN).
+The directed cases build the meetings that sections 3 and 11.1 bound.
+
+* DR17 is the header-stall case of release 1.2, whose sequence needs a
+  final-descriptor read while a header waits. Release 1.3 excludes that
+  read, so the case now measures the longest stall in the same 32 trials.
+* DR20 sends a frame of one payload word and then a 2,112-byte frame on
+  both ports while cuts are wanted back to back, in 72 trials, and counts
+  the frames cut off through the APB counters.
+* DR22 brings both headers to one cut, which only the RTL before the
+  open-header rule lets hold them both, so that the other port wins the
+  lookup and then the page, in 24 trials.
+
+The figures that they measure are given below.
+
+=======  ==========================  ===========  ==============  ===========
+Case     Figure                      Release 1.3  Commit 240e1ab  Release 1.2
+=======  ==========================  ===========  ==============  ===========
+DR17     Header stall (core cycles)  1            4               6
+DR20     Frames cut off              0            0               2
+DR20     Header stall (core cycles)  1            4               6
+DR20     Page wait (core cycles)     1            1               1
+DR20     Line FIFO level (words)     8            8               14
+DR22     Frames cut off              0            0               0
+DR22     Header stall (core cycles)  1            4               5
+DR22     Page wait (core cycles)     1            1               1
+DR22     Line FIFO level (words)     10           13              13
+=======  ==========================  ===========  ==============  ===========
+
+On commit 240e1ab the front end's margin assertion fires in case DR22,
+which is why a cut now waits for open headers (section 3). The segment run
+fails there and on the RTL of release 1.2, and passes on release 1.3. On
+release 1.3 the cases DR17 and DR22 build none of the meetings that they
+were written for, as the cut rule intends, so there they bound the stall
+and do not show that the meeting can occur.
