@@ -205,3 +205,57 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 1.1 rebuilt with run 014's DEF, SIGNOFF PASS; ECO 61 cells, SIGNOFF PASS (30 checks) and with ``--release`` (31)
+   * - 021
+     - 51b1e8e
+     - RTL of 1.3, bench with probes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - header stall 4 with the spacing alone, 1 with the open-header rule; workload trace of 1.1, 1.2 and 1.3
+   * - 022
+     - 45b4795
+     - proof of the header-stall bound
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1-cycle bound proven at depth 4; fails on the 1.2 unit and without the open-header rule
+   * - 023
+     - 4edbcfc
+     - bench of 1.3 and its directed cases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - DR20: 0 cut-offs, level 8 (1.2 RTL: 2 cut-offs, level 14); DR22 level 10; 17 of 17, 28 of 30 mutants
+   * - 024
+     - fc66cb3
+     - five layouts of 1.3 to the final step, two whole sign-off runs
+     - +0.413
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - pins of the 1.2 slot; tapered trunks and port buffers mended; sign-off +0.400 ns, record only failing
+   * - 025
+     - c96b0db
+     - metal-only ECO trial on the 1.3 layout
+     - +0.413
+     - 0.000
+     - \-
+     - \-
+     - 0
+     - one spare buffer, 3 nets rerouted, no fault added to the start's two rings
+   * - 027
+     - 398e3bd
+     - release run of 1.3: ``make signoff`` and ``--release`` on a clean clone
+     - +0.400
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks), lock compared, frozen slot 0 changes; ``--release`` SIGNOFF PASS (31); 49,169 cells, 57%
