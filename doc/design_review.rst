@@ -468,7 +468,9 @@ findings below were made. Results are those of the runs named.
      - pass: run 010, the case fails on the RTL of c8a47ca (a port held
        2 cycles, bound 1) and passes on the present RTL (1 cycle); the
        6-cycle wait is not reached, the FIFO probe has not failed on the
-       old RTL (9 words), and the 2-cycle pause after a line reset stays
+       old RTL (9 words), and the 2-cycle pause after a line reset stays;
+       for release 1.3 the pause was read again from the RTL and is 1
+       cycle, since the cut-off pops its word (DR22)
    * - CR11
      - The README's line rate of about 94% for eight-frame sequences of
        maximum frames, and the 100% of a trigger counted against all six
@@ -557,9 +559,11 @@ the runs named.
      - Directed case at the end of the segment run, with the probes of
        ``make bench-sim``, on the 1.1 RTL, the 1.2 RTL and the 1.2 RTL with
        the fix; an RTL assertion on the FIFO level.
-     - open: run 016, stall 6 on both RTLs (bound 5), FIFO level 12 of 15;
-       4 with the fix; run 020 measured stall 6 and level 12 again on the
-       1.2 RTL; listed in signoff/pending
+     - open in release 1.2: run 016, stall 6 on both RTLs (bound 5), FIFO
+       level 12 of 15; 4 with the fix; run 020 measured stall 6 and level
+       12 again on the 1.2 RTL. Closed in release 1.3: run 022 proves a
+       bound of 1 cycle, and run 023 measures 1 (the same case gives 6 on
+       the 1.2 RTL)
    * - DR18
      - The 100% line rate rests on the host as the bench models it:
        descriptors taken at once, one read every cycle, each page returned
@@ -587,3 +591,105 @@ the runs named.
      - pass: run 015, 8 pages (at 7 a cuttable chain always holds 2 pages,
        so the trigger is on whenever a cut is possible); 2,169,610 states
        in 102 s
+
+
+7  Findings on the header-stall change (release 1.3)
+=====================================================
+
+The plan of release 1.3, with the header-stall fix of DR17 in new base
+layers, was read once against the Specification, the RTL of the sequence
+unit, the front ends and the buffer manager, the patches of release 1.2 and
+the run records, before any simulation. The 4-cycle bound of the fix was
+found to hold, and the new order starves neither descriptor reads nor cuts.
+The findings below were made. Results are those of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR20
+     - The line FIFO budget starts each window empty and counts the end
+       word as one read. A frame of one payload word with two cuts close
+       together (a 4-cycle header stall, a page wait, the packer's pair
+       losing the write port, a second cut's row write and the other
+       port's end ahead of this port's end) leaves its next W5 6 cycles in
+       the FIFO; the next, long frame meets a third cut, and at its commit
+       the write side counts 15 words against ``DATA_LEVEL_LIMIT`` 14, so
+       the front end cuts off a compliant frame.
+     - high
+     - Cuts start at least 64 core cycles apart, and only while no header
+       is open and no end word is held on either port; a header then waits
+       at most 1 cycle. Section 11.1 is balanced over a short frame and a
+       long one with the end-word and packer terms: 12 words at worst, two
+       below the limit. The spacing alone was not enough: a cut just
+       before a long frame's W5 still gave 14 (run 021).
+     - Directed case of a one-word frame and a 2,112-byte frame on both
+       ports under back-to-back cuts, counting cut-offs; the front end's
+       assertion of one word of margin at every commit, in every run; the
+       bench's cut-off probe.
+     - pass: run 023, 0 cut-offs and level 8 on release 1.3; 2 cut-offs
+       and level 14 on the 1.2 RTL; run 027, sign-off bench 17 of 17
+   * - DR21
+     - k-induction on the sequence unit alone with free FIFO-head inputs
+       gives a false counterexample: after a cut, a runt port ends and a
+       free input puts its W5 at the head at once, which a real port
+       cannot, since it must pop W0 to W4 first.
+     - medium
+     - The proof assumes only what the front end and FIFO guarantee, and
+       each assumption is an assertion of the FIFO's read side or of the
+       front end, three of them proven on the FIFO; a cover shows that the
+       wait the bound allows is reached.
+     - ``make proof`` and ``make proof-bad`` (CI and the own checks).
+     - pass: run 022, 1-cycle bound proven at depth 4, one-wait cover in 9
+       cycles; FAIL as it must on the 1.2 unit and on the unit without the
+       open-header rule (2-cycle stalls)
+   * - DR22
+     - The planned directed case cannot combine the longest stall with a
+       page wait as the 1.2 case built it, and the DR17 case needs a
+       final-descriptor read while a header waits, which the fix forbids.
+       The cut-off on an empty ready queue pops its word, so the extra word
+       that section 11.1 counted after a line reset does not follow from
+       the RTL.
+     - medium
+     - A case in which both headers wait through one cut, the other port's
+       lookup wins and its tail at byte 60 takes the page; the DR17 case
+       measures the bound; section 11.1 drops the line-reset word.
+     - Directed case on the 1.3 RTL and on commit 240e1ab (without the
+       open-header rule), with the stall, page wait and FIFO level as
+       figures.
+     - pass: run 023, stall 1, page wait 1, level 10 on release 1.3;
+       stall 4, level 13 and the margin assertion fired on 240e1ab; by
+       design no trial on release 1.3 holds a header in a cut
+   * - DR23
+     - The frozen start of release 1.2 cannot be built at the 1.3 commit:
+       the 1.2 build applies a patch that no longer applies once both
+       changes are in ``rtl/``.
+     - low
+     - ``make slot-start`` builds the 1.2 floorplan from commit f65e87e in
+       a worktree; the floorplan takes its pins from there, and the
+       sign-off configuration keeps ports, pins, pin order and outline
+       against it.
+     - The frozen check of the 1.3 sign-off on a clean clone.
+     - pass: runs 024 and 027, frozen 4 of 4
+   * - DR24
+     - Spares under the 1.1 rule failed their one use: the 61-gate trigger
+       change needed 68 spares from 13 clusters up to 594 um away and
+       missed setup by 9.630 ns (run 017); 6 XOR or XNOR cells lay within
+       300 um of the compare against about 13 needed.
+     - medium
+     - A mix of 17 with 5 flops and 6 XOR or XNOR cells a cluster, two
+       clusters each at the registers of the buffer manager and the
+       sequence unit, about 2% of the logic cells; the Integration notes
+       give the largest change that the clusters near each unit can take.
+     - The spare check; the metal-only ECO stage of run 013 on the 1.3
+       layout; Integration notes, section 13.
+     - pass: runs 024 and 027, 42 clusters, 714 spares (2.27%), farthest
+       register 295.8 um; run 025, the trial change on the 1.3 layout with
+       0 cells changed and the frozen, equivalence, DRC, LVS and timing
+       checks passing

@@ -12,180 +12,150 @@ limits, double-width and double-spaced clock trunks), with a 119.5 MHz core
 clock, a 106.25 MHz line clock, a 50 MHz APB clock, about 31,000 logic
 cells, ten SRAM macros and spare cells for fixes in metal alone.
 
-Release 1.2 is release 1.1 with one change of function, made as an ECO on
-the 1.1 layout: the segment trigger is counted against the backing of all
-six credits, so that long sequences of maximum frames on both ports keep
-line rate (Specification, sections 5.4 and 14).
+Release 1.3 is the function of release 1.2 laid out again from synthesis
+for the same slot on the chip: the header-stall fix and a new rule for
+segment cuts are in the RTL, so that a header waits at most one core cycle
+for the context SRAM and the line FIFO keeps two words of margin under
+every traffic pattern that the Interface allows (Specification, sections
+3, 5.4, 11.1 and 15).
 
-![Routed layout of fcrx, release 1.2](doc/fcrx_layout_1_2.png)
+![Routed layout of fcrx, release 1.3](doc/fcrx_layout.png)
 
-The picture shows the routed block of release 1.2 (the ECO layout of
-release run 020), drawn by `make trigger-picture`: the placed cells
-coloured by unit (synthesized gates take the unit of the named cells on
-their nets; clock, fill and unassigned cells are grey), the 39 spare-cell
-clusters in green, the 61 cells that the ECO added in magenta (each
-drawn 8 um larger than it is, beside the buffer manager's trigger), the ten
-SRAM macros in dark grey, and the clock trunks on Metal4 and Metal5 in
-black. Every other cell is where release 1.1 put it
-([picture of release 1.1](doc/fcrx_layout.png), `make picture`). Data flows
-from the port front ends on the west through the exchange match, sequence
-context and buffer manager in the core logic to the store path, the
-data-store strips and the host interface on the east.
+The picture shows the routed block of release 1.3 (the final DEF of
+release run 027, drawn by `make picture`): the placed cells coloured by
+unit (synthesized gates take the unit of the named cells on their nets;
+clock, fill and unassigned cells are grey), the 42 spare-cell clusters in
+green, the ten SRAM macros in dark grey in the places of release 1.2, and
+the clock trunks on Metal4 and Metal5 in black. Data flows from the port
+front ends on the west through the exchange match, sequence context and
+buffer manager in the core logic to the store path, the data-store strips
+and the host interface on the east.
 
 ## Targets and results
 
-The table gives each target of the specification for release 1.1 against
-its release run, run 014 (`make signoff` on a clean clone of commit
-7381d3a laid beside the project checkout, so that the lock was compared),
-and for release 1.2 against its release run, run 020 (`make signoff` and
-the ECO configuration with `--release` on a clean clone of commit
-f65e87e). A figure from another run names it. Release 1.0 (run 007,
-commit a772c93) is compared with 1.1 in the record of run 014. Runs are
-described in [runs/](runs/runs.rst).
+The table gives each target of the specification for release 1.2 against
+its release run, run 020 (`make signoff` and `--release` on a clean clone
+of commit f65e87e), and for release 1.3 against its release run, run 027
+(`make signoff` and `--release` on a clean clone of commit 398e3bd, laid
+beside the project checkout with a build folder of its own, so that the
+lock was compared). A figure from another run names it. Runs are described
+in [runs/](runs/runs.rst).
 
-| Target | Limit | 1.1 (run 014, 7381d3a) | 1.2 (run 020, f65e87e) |
+| Target | Limit | 1.2 (run 020, f65e87e) | 1.3 (run 027, 398e3bd) |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 | 31,510 | 31,427 in the patched netlist; the layout is 1.1's with 61 cells added |
-| Spare cells | about 2% of logic cells, every register within the stated distance | 702 in 39 clusters (2.23%), 273 tie cells; farthest register 315.1 um, bound 320 um | 0 used, 702 left; farthest register 315.1 um |
-| Placed cells, utilization | none | 49,046, 56.7% | 49,107, 56.7% |
-| Outline | exactly 1.5:1, 52%, die at most 4,098,420 um2 | die 2,479.440 x 1,652.960 um (4,098,415 um2) | the same (frozen) |
-| Setup slack, routed, slow aged, both modes | >= 0 | +0.412 ns | +0.412 ns |
-| Setup slack of the changed trigger path, slow aged | >= 0 | +2.669 ns (sign-off, the 1.1 part of run 020), +2.352 ns (flow timing, run 017) | +1.474 ns (sign-off), 1.062 ns above the block's worst path; +1.237 ns (flow timing, runs 018 and 020); hold +0.324 ns (fast) |
-| Hold slack, routed, fast and slow | >= 0 | +0.050 ns (fast), +0.239 ns (slow) | +0.050 ns (fast), +0.239 ns (slow) |
-| core_clk insertion delay | 3.0 ns | 2.323 ns | 2.323 ns |
-| core_clk skew | 0.6 ns | 0.405 ns (own script), 0.222 ns (sign-off) | 0.405 ns (own script), 0.222 ns (sign-off) |
-| Data-store clock lead on capture flops | 0.2 to 0.3 ns | 0.252 to 0.265 ns | 0.252 to 0.265 ns |
-| Clock-pin slew, typical | 150 ps | 144 ps | 144 ps |
-| Transition, slow corner | 0.8 ns data, 0.4 ns clock | met (electrical 19 of 19) | met (electrical 19 of 19) |
-| Static IR drop | 2% per rail | 0.091% | 0.092% |
-| Clock trunks on Metal4/Metal5 at double width | every segment | 8,821 of 8,821 | 8,821 of 8,821 |
+| Logic cells (buffers and ties aside) | about 31,000 | 31,427 in the patched netlist; the layout is 1.1's with 61 cells added | 31,506 |
+| Spare cells | about 2% of logic cells, every register within the stated distance | 702 in 39 clusters of 18 (2.23%), 0 used; farthest register 315.1 um, bound 320 um | 714 in 42 clusters of 17 (2.27%), 5 flops and 6 XOR or XNOR a cluster, 4 clusters at the buffer manager and sequence unit; farthest register 295.8 um |
+| Placed cells, utilization | none | 49,107, 56.7% | 49,169, 57% |
+| Outline, pins | exactly 1.5:1, 52%, die at most 4,098,420 um2; the slot of 1.2 | die 2,479.440 x 1,652.960 um (4,098,415 um2) | the same; ports, pin shapes, pin order and outline frozen against the 1.2 floorplan, 0 changes |
+| Setup slack, routed, slow aged, both modes | >= 0 | +0.412 ns | +0.400 ns |
+| Setup slack of the arbitration and the trigger, slow aged | >= 0 | trigger +1.474 ns (sign-off) | trigger +2.131 ns, slot address +1.976 ns, cut rule +2.959 ns and more (flow timing, run 024); block's worst path +0.413 ns (data store read) |
+| Hold slack, routed, fast and slow | >= 0 | +0.050 ns (fast), +0.239 ns (slow) | +0.040 ns (fast), +0.214 ns (slow) |
+| core_clk insertion delay | 3.0 ns | 2.323 ns | 2.326 ns |
+| core_clk skew | 0.6 ns | 0.405 ns (own script), 0.222 ns (sign-off) | 0.418 ns (own script), 0.243 ns (sign-off) |
+| Data-store clock lead on capture flops | 0.2 to 0.3 ns | 0.252 to 0.265 ns | 0.240 to 0.248 ns |
+| Clock-pin slew, typical | 150 ps | 144 ps | 124 ps |
+| Transition, slow corner | 0.8 ns data, 0.4 ns clock | met (electrical 19 of 19) | met (electrical 19 of 19), worst 0.671 ns |
+| Static IR drop | 2% per rail | 0.092% | 0.082% (VDD), 0.080% (VSS) |
+| Clock trunks on Metal4/Metal5 at double width | every segment | 8,821 segments, met | 8,121 segments in 807 nets, met (pin access aside) |
 | Trunk spacing to other nets | 0.48 um over runs over 1 um, 0.42 um below | met; smallest over long runs 0.560 um (Metal4), 0.540 um (Metal5) | met; the same smallest spacings |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| DRC, the kit's extra rules | clean | 0 markers in 8 of 9 parts; latch-up part unfinished after 4 h 6 min (run 012): not passed | not run on the 1.2 GDS: not passed |
-| Frozen layout of release 1.1 | only the listed new cells | none | 0 changes of placement, clock tree, ports, pins and outline; 61 cells added, 0 removed, resized or moved |
+| DRC, the kit's extra rules | clean | not run on the 1.2 GDS: not passed | see run 026 |
+| Header stall for the context SRAM | 4 core cycles, proven | 6 measured, 7 by analysis (runs 016, 020) | 1 measured (run 023), bound of 1 proven by k-induction (run 022) |
+| Line FIFO, worst write-side count at a commit | at least 1 word of margin below 14 | 14 in the DR20 case on the 1.2 RTL, with 2 cut-offs (run 023) | 12 by analysis (Specification, section 11.1); 10 at most in any run, 8 in the DR20 case (run 023) |
+| Front-end cut-offs under compliant traffic | none | 2 in the DR20 case (run 023) | 0 in every run (run 023, run 027) |
+| Wait for a free page | at most 1 core cycle | 1 cycle | 1 cycle |
 | Line rate, workload run | 100% | 100% | 100% |
-| Line rate, sequences of 8 maximum frames on both ports | 100% (goal of release 1.2) | 89% (run 016, the case on the 1.1 RTL) | 100% |
-| Line FIFO level, write side | at most 15 words | 11 words (run 010); 12 in the DR17 case (run 016) | 12 words in the DR17 case, 11 elsewhere (runs 016 and 020) |
-| Header stall | 5 core cycles for the FIFO budget's margin | 6 (run 016) | 6 (runs 016 and 020): open; 4 with the fix that is not in the layout (run 016) |
-| Wait for a free page | at most 1 core cycle | 1 cycle; the case fails on the old design with 2 (run 010) | 1 cycle (runs 016 and 020) |
+| Line rate, sequences of 8 maximum frames on both ports | 100% (goal) | 100% | 100% (6, 8 and 16 frames) |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Power on the workload, typical | none | 37.25 mW, clock 9.15 mW | 38.44 mW, clock 9.18 mW (a shorter workload run: 2,790 nJ against 2,927 nJ) |
-| Own checks (scan shift, four-state, floorplan and abstract, clock, trunks, spares) | pass | pass | pass; the bench with the project's probes on the patched RTL fails on the header stall, listed in `signoff/pending` |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); SIGNOFF PASS with `--release` (30 checks) | SIGNOFF PASS (30 checks, lock compared, frozen and the long-sequence goal included); SIGNOFF PASS with `--release` (31 checks) |
+| Power on the workload, typical | none | 38.44 mW, clock 9.18 mW (workload 72.6 us, 2,790 nJ) | 37.83 mW, clock 9.02 mW (workload 75.3 us, 2,849 nJ) |
+| Own checks (scan shift, four-state, floorplan and abstract, clock, trunks, spares, bench with probes, proof) | pass | pass but the bench with probes (header stall), listed | pass |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` 31 | SIGNOFF PASS (30 checks, lock compared, frozen slot); SIGNOFF PASS with `--release` (31 checks, record compared) |
 
 ## Status
 
-Release 1.2 is commit f65e87e. It is the layout of release 1.1 with the
-segment trigger of Specification, section 5.4 changed by an all-layer ECO:
-61 cells added beside the trigger's inputs, every cell of release 1.1
-in its place with its master, and the clock tree, ports, pin shapes and
-outline kept. The RTL and testbench change is a patch, `eco/segment_trigger.patch`,
-that make applies to a copy; the RTL, testbench and flow of release 1.1 are
-unchanged, and make rebuilds release 1.1 exactly (final DEF byte-identical
-to run 014's in run 020).
-
-The change was first tried in metal alone on the spare cells (run 017): its
-61 gates became 68 spares in 13 clusters, up to 594 um from their inputs,
-and flow timing gave -9.630 ns of setup slack on the trigger register and
-133 transition, load and fanout violations. It was therefore made with added
-cells (run 018). No spare was used, so all 702 stay free; the clusters
-within 310 um of the trigger register are c05, c06 and c08 (run 017).
-
-Release 1.1 (commit 7381d3a) is the function of release 1.0 with spare
-cells in the layout, a metal-only ECO stage that has been tried once (run
-013), and the trunk spacing held to the wide-wire rule. The RTL was frozen
-at commit c8a47ca, and the outline was fixed from its netlist
-(Specification, section 9.1). One RTL change came after the freeze, for a
-reason from a review: the ready queue of the page link table holds four
-pages so that a port waits at most one cycle for a page (review table,
-CR3).
+Release 1.3 is commit 398e3bd. Its RTL holds the segment trigger of release
+1.2, the header-stall fix (a descriptor read starts only in a cycle in
+which no header waits, behind the header reads), and a rule for cuts: a
+cut starts only while no header is open and no end word is held on either
+port, and at least 64 core cycles after the previous cut (review table,
+DR20). With the fix alone a header could wait 4 cycles behind a cut, and
+the line FIFO then kept no word of margin (run 021). The block was laid out
+again from synthesis with the flow of release 1.1, its pins taken from the
+1.2 floorplan, which `make slot-start` builds from commit f65e87e, and with
+a revised spare mix (DR24). Release 1.2 stays buildable from its commit;
+its patches and ECO targets are not in this tree.
 
 Open, unchecked or weak, as the run records show them:
-- the header stall (review table, DR17): the directed case of the segment
-  run measures 6 core cycles on the 1.1 and 1.2 RTL, against the 5 that the
-  line FIFO budget needs for its margin, and the RTL allows 7 by analysis,
-  one word over the FIFO's depth in the worst case of the budget
-  (Specification, section 11.1); the level reached 12 of 15 words. The fix,
-  `eco/header_stall.patch`, gives 4 cycles in simulation (`make
-  header-stall-sim`), but changes the next state of 437 registers, and as an
-  all-layer ECO it missed flow setup by 0.704 ns (run 018), so it is not in
-  the 1.2 layout. `signoff/pending` lists the miss as `trigger-bench-sim`,
-  the bench with the project's probes on the patched RTL; the case's worst
-  FIFO case (a 2-cycle read pause after a line reset together with the
-  stall) was not reached;
-- the kit's extra DRC rules are left out of the sign-off run at this size,
-  as the sign-off command does at a release; run 012 ran them on the 1.1
-  GDS, and every part gave no marker but the latch-up rules (LU.c, LU.c1),
-  which had not finished after 4 hours 6 minutes, so the extra rules are
-  not passed, on 1.1 or on 1.2;
+- the kit's extra DRC rules, latch-up included, are left out of the
+  sign-off run at this size; run 026 gives what was run on the 1.3 GDS;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
-- the line rate of long sequences rests on the host: with a host that reads
-  every page of a descriptor before it takes the next, the cycle model gives
-  86% to 87% for both ports of maximum frames with the 1.2 trigger (83% to
-  87% with that of 1.1), and 77% to 79% if that host also returns the pages
-  only after the whole descriptor (run 015; Integration notes, section 11);
-- the trunk spacing is measured by the project's trunk report only, since
-  the sign-off command holds nets with a non-default rule to the LEF's
-  spacing; pin access pieces on Metal1 to Metal3 are listed but exempt;
-  the router takes 0.42 um on Metal4, where 0.48 um left trunks at single
-  width at their pins, and Metal4 meets the rule through its track pitch;
-- the page-wait case fails on the design before the ready queue (a port
-  held 2 cycles, bound 1) and passes on this one (run 010), but only
-  through 3 of its 18 line resets, and it never reaches the 6-cycle wait
-  that the Specification derives; after a line reset with backing short a
-  port can pause its FIFO reads for 2 cycles (1 cycle of wait, then a
-  cut-off), which with the header stall goes past the FIFO's depth by
-  analysis (Specification, section 11.1; review table, CR10);
-- a port that finds the ready queue empty is cut off; the Specification
-  argues that this happens only when backing runs short after a line
-  reset, which is argued, not proven;
-- two mutants survive within the bars (the first stage of the core reset
-  synchronizer and the free-entry count without reset); neither changes
-  what the ports show within the Interface's rules (review table, CR6);
-- the message model checks the new trigger at 8 pages, the smallest pool
-  at which a cut is possible while no segment is wanted; at 5 and 7 pages
-  the trigger is always on when a cut is possible (run 015);
-- the `[frozen]` sections of the ECO configuration and of the metal-only
-  trial name the added cells and the used spare in their reason, not under
-  `except`, since the sign-off command refuses an `except` name that
-  matches no change (run 019);
-- 6 of 30,124 compare points of the sign-off command's RTL check (the
-  free-entry count) rest on random cycles rather than a proof.
+- the line FIFO budget of 12 words rests on a derivation by hand and a
+  cycle model outside the project; the bench reaches 10; later losses of
+  the write port within a long frame are bounded only by the arbiter's
+  turns (Specification, section 11.1);
+- the proof covers the sequence unit only; the FIFO-head assumptions are
+  assertions, three proven on the FIFO and two run in every bench run; the
+  proof does not depend on the end-word term of the cut rule, the 64-cycle
+  spacing or the descriptor rule, which only the bench and the derivation
+  check (run 022);
+- on release 1.3 the DR17 and DR22 cases cannot build the sequences the
+  review named, by design, so they bound the stall but do not show that
+  those sequences can occur (run 023);
+- how long open headers and end words can hold a wanted cut with short
+  frames on both ports is not analysed; the line-rate figures of the
+  Interface come from the release 1.2 cycle model, which has neither the
+  spacing nor the hold;
+- the line rate of long sequences rests on the host (run 015; Integration
+  notes, section 11);
+- the trunk report counts as pin access the wire off the trunk layers that
+  joins a piece near a pin within 4 um, since two small leaf buffers took
+  their via stack 1.9 um from the pin (run 024); no bad case exercises that
+  chain alone; the trunk spacing is measured by the project's report only;
+- the final layout has two rings of Metal1 wire that the router keeps
+  closed by touching metal; the sign-off routing check passes them, and the
+  metal-only stage holds a change to adding none (run 025);
+- two mutants survive within the bars, as in releases 1.1 and 1.2
+  (run 023);
+- 6 of 30,148 compare points of the sign-off command's RTL check (the
+  free-entry count of the exchange table) rest on 20,000 random cycles
+  rather than a proof (run 027).
 
 ## Releases
 
-| Figure | 1.1 | 1.2 |
+| Figure | 1.2 | 1.3 |
 |---|---|---|
-| Commit, release run | 7381d3a, run 014 | f65e87e, run 020 |
-| Change | spares, trunk spacing, metal-only ECO stage | segment trigger against all six credits, all-layer ECO on the 1.1 layout |
-| Line rate, 8 / 6 / 16 maximum frames on both ports | 90 / 89 / 89% in the bench case, figure 89% (run 016, 1.1 RTL); 89 / 92 / 89% in the cycle model (run 015) | 100 / 100 / 100% in the bench case, figure 100% (run 020); 100% for each in the cycle model (run 015) |
-| Line rate, workload run | 100% | 100% |
-| Setup slack of the trigger path, slow aged | +2.669 ns sign-off (run 020), +2.352 ns flow (run 017) | +1.474 ns sign-off, +1.237 ns flow (run 020) |
-| Setup, hold (fast, slow) | +0.412 ns; +0.050, +0.239 ns | +0.412 ns; +0.050 ns (fast), +0.239 ns (slow) |
-| Spares used, left | 0, 702 | 0, 702 |
-| Cells added, moved, removed against 1.1 | \- | 61, 0, 0 |
-| Power, typical (clock) | 37.25 mW (9.15 mW) | 38.44 mW, clock 9.18 mW (a shorter workload run: 2,790 nJ against 2,927 nJ) |
-| Sign-off | SIGNOFF PASS, 29 checks; `--release` 30 | SIGNOFF PASS, 30 checks; `--release` 31 |
-| Open | extra DRC (latch-up), header stall 6 cycles | extra DRC (latch-up), header stall 6 cycles (fix not in the layout) |
+| Commit, release run | f65e87e, run 020 | 398e3bd, run 027 |
+| Change | segment trigger against all six credits, all-layer ECO on the 1.1 layout | header-stall fix and cut rule in new base layers, the same slot |
+| Header stall | 6 measured, 7 by analysis | 1 measured, 1 proven |
+| Worst line FIFO count, margin | 14 by analysis, no margin | 12 by analysis, 2 words |
+| Front-end cut-offs (DR20 case) | 2 | 0 |
+| Line rate, workload and long sequences | 100%, 100% | 100%, 100% |
+| Setup, hold (fast, slow) | +0.412 ns; +0.050, +0.239 ns | +0.400 ns; +0.040, +0.214 ns |
+| Insertion delay, skew (own script, sign-off) | 2.323 ns; 0.405, 0.222 ns | 2.326 ns; 0.418, 0.243 ns |
+| Power, typical (clock) | 38.44 mW (9.18 mW) | 37.83 mW (9.02 mW) |
+| Spares | 702 in 39 clusters, 315.1 um | 714 in 42 clusters, 295.8 um |
+| DRC, extra rules and latch-up | not run | run 026 |
+| Sign-off | SIGNOFF PASS, 30 checks; `--release` 31 | SIGNOFF PASS, 30 checks; `--release` 31 |
+| Open | extra DRC (latch-up), header stall 6 cycles | see Status |
 
-Release 1.2 is commit f65e87e. Its release run, run 020, cloned the
-commit beside the project checkout with an empty build folder and ran `make
-signoff` on 8 cores in 45 min 13 s: release 1.1 from synthesis to GDS, its
-hand-off views, own checks and sign-off run, then the ECO with its views,
-own checks and its own sign-off configuration, `signoff/fcrx_trigger.toml`.
-The sign-off command was then run on the ECO configuration with `--release`
-(SIGNOFF PASS, 31 checks with the record compared, 19 min 20 s). `make handoff` writes the views of release 1.1 into
-`build/handoff/`, and `make trigger-handoff` those of release 1.2 into
-`build/trigger/handoff/`: the GDS, the LEF abstract, the Liberty views at
-the slow (derated), typical and fast corners, the netlist, SPEF, the SDC of
+Release 1.3 is commit 398e3bd. Its release run, run 027, cloned the commit
+beside the project checkout with an empty build folder and ran `make
+signoff` on 8 cores in 28 min 44 s: the slot start from commit f65e87e, the
+block from synthesis to GDS, its hand-off views, the own checks and the
+whole sign-off run, which renewed `runs/signoff.csv` (SIGNOFF PASS, 30
+checks). The sign-off command was then run with `--release` (SIGNOFF PASS,
+31 checks with the record compared, 20 min 11 s). `make handoff` writes
+into `build/handoff/` the GDS, the LEF abstract, the Liberty views at the
+slow (derated), typical and fast corners, the netlist, SPEF, the SDC of
 both modes, the grade file and script, the trunk report and the list of
 spare cells. The [integration notes](doc/integration.rst) say how to use
-them, and section 12 what release 1.2 changes for the chip.
+them, and section 13 what release 1.3 changes for the chip.
 
-Release 1.1 is commit 7381d3a (run 014), and release 1.0 is commit a772c93
-(run 007); both stay buildable from their commits.
+Release 1.2 is commit f65e87e (run 020), release 1.1 commit 7381d3a (run
+014) and release 1.0 commit a772c93 (run 007); each stays buildable from
+its commit.
 
 ## Building and checking
 
@@ -197,23 +167,19 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (`.ci/run` calls it), the patched bench of release 1.2 included |
+| `make ci` | everything CI runs (`.ci/run` calls it) |
 | `make function` | testbench runs, coverage and mutants through the sign-off command |
-| `make place` | synthesis, floorplan, scan swap and stitching, placement |
-| `make ci-flow` | placement with its constraint, floorplan, scan, spare, equivalence and four-state checks, the simulator bench runs with the FIFO and page-wait probes, and the refusals of the own checks' bad inputs |
+| `make place` | the slot start, synthesis, floorplan, scan swap and stitching, placement |
+| `make ci-flow` | placement with its constraint, floorplan, scan, spare, equivalence and four-state checks, the simulator bench runs with the probes, and the refusals of the own checks' bad inputs |
+| `make proof`, `make proof-bad` | the header-stall bound of the sequence unit by k-induction, and the same proof failing on the 1.2 unit and on this one without its cut rule |
 | `make early` | the sign-off command's early checks on the placed DEF |
+| `make slot-start` | the floorplan of release 1.2, built from its commit in a worktree |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, the SDC of both modes, the grade file and script, the trunk report and the spare list in `build/handoff/` |
-| `make signoff` | release 1.1 to GDS with its hand-off views, own checks and whole sign-off run, then the ECO of release 1.2 with its views, own checks and sign-off run; fails on a miss that `signoff/pending` does not list |
+| `make signoff` | the block to GDS with its hand-off views, the slot start, the own checks and the whole sign-off run; fails on a miss that `signoff/pending` does not list |
 | `make picture` | the layout picture of this page |
 | `make model` | the protocol models (not in CI) |
 | `make line-rate` | the line-rate cycle model with both triggers and both host patterns (not in CI) |
 | `make spare-eco`, `spare-eco-gds`, `spare-eco-signoff` | a metal-only change with spare cells on the final layout, its GDS and its sign-off run |
-| `make trigger-eco` | the segment trigger ECO of release 1.2 on the final layout of release 1.1, with flow timing of the changed paths |
-| `make trigger-handoff`, `trigger-own-checks` | the hand-off views of the ECO layout in `build/trigger/handoff/`, and the own checks on it |
-| `make trigger-bench`, `trigger-bench-sim` | the patched testbench through the sign-off command, and in the simulator with the probes |
-| `make trigger-spare-trial` | the metal-only attempt of the change on the spares (run 017) |
-| `make header-stall-sim` | the header-stall fix on top of the change, in the simulator with the probes |
-| `make trigger-picture` | the layout picture of release 1.2 on this page |
 
 Results go to `build/`, which may be a link to a scratch folder.
 
@@ -223,13 +189,14 @@ Results go to `build/`, which may be a link to a scratch folder.
 |---|---|
 | `rtl/` | SystemVerilog of every unit, one module per file |
 | `tb/` | self-checking testbench, reference model, probes, scan and four-state benches |
+| `formal/` | the header-stall proof of the sequence unit and the read-side proof of the line FIFO |
 | `model/` | protocol models and the line-rate cycle model |
 | `constraints/` | SDC of the `func` and `shift` modes and the grade file |
-| `flow/` | floorplan, power grid, scan, placement, spare cells, clock, route, ECO, metal-only ECO, ECO with added cells, finish and picture scripts |
-| `scripts/` | the project's own checks (floorplan and abstract, clock, trunks, spares, cell count, IR feed points, pin table, view arcs) and the ECO scripts (changed logic, spare mapping) |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock, route, ECO, metal-only ECO, finish and picture scripts |
+| `scripts/` | the project's own checks (floorplan and abstract, clock, trunks, spares, cell count, IR feed points, pin table, view arcs) |
 | `tools/` | tool commands, synthesis script, equivalence job, router hook |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO of release 1.2, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
-| `eco/` | the patch of release 1.2 and its edit lists (added cells, and the metal-only attempt on spares), the header-stall fix patch, and the edit list of the metal-only trial of run 013 |
+| `eco/` | the edit list of the metal-only trial |
 | `tests/cases/` | bad inputs that the project's checks must refuse, and the old-design probe of run 010 |
