@@ -14,6 +14,7 @@ all: place
 
 include tools/tools.mk
 include formal/proof.mk
+include scripts/drc_extra.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------
@@ -77,6 +78,9 @@ help:
 	@echo "make proof      1-cycle header-stall bound of the sequence unit by k-induction"
 	@echo "make proof-bad  the same proof failing on the release 1.2 sequence unit and"
 	@echo "                on this one without its open-header cut rule"
+	@echo "make drc-extra  the kit's extra DRC rules, latch-up included, on tiles of"
+	@echo "                the GDS (DRC_GDS; not in CI, about 1.5 h on 4 cores)"
+	@echo "make drc-extra-bad the same rules refusing a generated latch-up fault"
 	@echo "make model      protocol models (not in CI)"
 	@echo "make line-rate  cycle model of credits, backing and segments (not in CI)"
 	@echo "make ci         everything that CI runs"
