@@ -101,5 +101,6 @@ figures that ``--record`` replaced are in ``runs/signoff.csv``.
 5  Not done
 ===========
 
-The kit's extra DRC rules are not part of this run (run 026). Fill and
-density are left to the chip.
+The kit's extra DRC rules are not part of this run; ``make drc-extra``
+ran them on tiles of the GDS of the same final DEF (run 026, 0 markers).
+Fill and density are left to the chip.

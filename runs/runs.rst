@@ -250,6 +250,15 @@ marks a figure that the stage does not give.
      - \-
      - 0
      - one spare buffer, 3 nets rerouted, no fault added to the start's two rings
+   * - 026
+     - 691e0b4
+     - the kit's extra DRC rules on tiles of the 1.2 and 1.3 GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 35 tiles each, latch-up rules included, 0 markers in cores; 5,430 s on the 1.3 GDS with 4 tiles at a time
    * - 027
      - 398e3bd
      - release run of 1.3: ``make signoff`` and ``--release`` on a clean clone

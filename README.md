@@ -59,7 +59,7 @@ in [runs/](runs/runs.rst).
 | Clock trunks on Metal4/Metal5 at double width | every segment | 8,821 segments, met | 8,121 segments in 807 nets, met (pin access aside) |
 | Trunk spacing to other nets | 0.48 um over runs over 1 um, 0.42 um below | met; smallest over long runs 0.560 um (Metal4), 0.540 um (Metal5) | met; the same smallest spacings |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| DRC, the kit's extra rules | clean | not run on the 1.2 GDS: not passed | see run 026 |
+| DRC, the kit's extra rules | clean | not passed in the sign-off command's run (latch-up unfinished, run 012); 0 markers in tiles, latch-up included (run 026) | left out by the sign-off command at this size; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 026) |
 | Header stall for the context SRAM | 4 core cycles, proven | 6 measured, 7 by analysis (runs 016, 020) | 1 measured (run 023), bound of 1 proven by k-induction (run 022) |
 | Line FIFO, worst write-side count at a commit | at least 1 word of margin below 14 | 14 in the DR20 case on the 1.2 RTL, with 2 cut-offs (run 023) | 12 by analysis (Specification, section 11.1); 10 at most in any run, 8 in the DR20 case (run 023) |
 | Front-end cut-offs under compliant traffic | none | 2 in the DR20 case (run 023) | 0 in every run (run 023, run 027) |
@@ -87,8 +87,13 @@ a revised spare mix (DR24). Release 1.2 stays buildable from its commit;
 its patches and ECO targets are not in this tree.
 
 Open, unchecked or weak, as the run records show them:
-- the kit's extra DRC rules, latch-up included, are left out of the
-  sign-off run at this size; run 026 gives what was run on the 1.3 GDS;
+- the sign-off command leaves the kit's extra DRC rules out of a release
+  of over 10,000 cells, and its flat run never finished the latch-up rules
+  (runs 008 and 012); the project's `make drc-extra` stands in: it runs the
+  kit's own runner on 35 overlapping tiles of the GDS and gave 0 markers,
+  LU.c and LU.c1 included (run 026); a rule that needs more than 40 um of
+  the layout at once would not be seen, and none of the block's layers has
+  one;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
 - the line FIFO budget of 12 words rests on a derivation by hand and a
@@ -136,9 +141,9 @@ Open, unchecked or weak, as the run records show them:
 | Insertion delay, skew (own script, sign-off) | 2.323 ns; 0.405, 0.222 ns | 2.326 ns; 0.418, 0.243 ns |
 | Power, typical (clock) | 38.44 mW (9.18 mW) | 37.83 mW (9.02 mW) |
 | Spares | 702 in 39 clusters, 315.1 um | 714 in 42 clusters, 295.8 um |
-| DRC, extra rules and latch-up | not run | run 026 |
+| DRC, extra rules and latch-up | not run on the 1.2 GDS by the sign-off command; 0 markers in tiles (run 026) | 0 markers in tiles (run 026) |
 | Sign-off | SIGNOFF PASS, 30 checks; `--release` 31 | SIGNOFF PASS, 30 checks; `--release` 31 |
-| Open | extra DRC (latch-up), header stall 6 cycles | see Status |
+| Open | header stall 6 cycles; extra DRC closed later in tiles (run 026) | see Status |
 
 Release 1.3 is commit 398e3bd. Its release run, run 027, cloned the commit
 beside the project checkout with an empty build folder and ran `make
@@ -177,6 +182,7 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, the SDC of both modes, the grade file and script, the trunk report and the spare list in `build/handoff/` |
 | `make signoff` | the block to GDS with its hand-off views, the slot start, the own checks and the whole sign-off run; fails on a miss that `signoff/pending` does not list |
 | `make picture` | the layout picture of this page |
+| `make drc-extra`, `drc-extra-bad` | the kit's extra DRC rules on tiles of the GDS (about 1.5 h on 4 cores, not in CI), and the same refusing a latch-up fault |
 | `make model` | the protocol models (not in CI) |
 | `make line-rate` | the line-rate cycle model with both triggers and both host patterns (not in CI) |
 | `make spare-eco`, `spare-eco-gds`, `spare-eco-signoff` | a metal-only change with spare cells on the final layout, its GDS and its sign-off run |
