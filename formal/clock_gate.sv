@@ -2,9 +2,10 @@
 //  clock_gate.sv : formal stand-in for the clock gate
 // ----------------------------------------------------------------------------
 
-// The gate passes its clock. Each proof script cuts every register behind a
-// gate to a free value, so that a proof holds whatever the gates and those
-// registers do.
+// The gate passes its clock. The proof scripts cut the registers behind the
+// header, row and FIFO row gates to free values, so that a proof holds
+// whatever those gates and registers do. Every other gated register keeps
+// its load condition in its own code, so passing the clock leaves it exact.
 module fcrx_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -450,6 +450,7 @@ module fcrx
   fcrx_bufmgr u_bufmgr (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_sync_n),
+    .scan_en              (scan_en),
     .core_ready           (core_ready),
     .alloc_request        (alloc_request),
     .alloc_link           (alloc_link),
@@ -521,6 +522,7 @@ module fcrx
   fcrx_host u_host (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
     .dsc_req_valid        (dsc_req_valid),
     .dsc_req_ready        (dsc_req_ready),
     .dsc_req_s_id         (dsc_req_s_id),

@@ -54,6 +54,7 @@ module fcrx_apb_core
   logic                read_load;
   logic                cfg_clock_enable;
   logic                cfg_clk;
+  logic                read_clk;
   logic                cmd_clear_counters;
   logic [COUNTERS-1:0] events;
   logic [15:0]         counter [COUNTERS];
@@ -115,15 +116,27 @@ module fcrx_apb_core
                    ev_discard[0], ev_rollback[0], ev_good[0]};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        counter_clk;
+    logic [15:0] count;
+
+    fcrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cmd_clear_counters | events[i]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[i] <= 16'd0;
+        count <= 16'd0;
       end else if (cmd_clear_counters) begin
-        counter[i] <= 16'd0;
+        count <= 16'd0;
       end else if (events[i]) begin
-        counter[i] <= counter[i] + 16'd1;
+        count <= count + 16'd1;
       end
     end
+
+    assign counter[i] = count;
   end
 
   // Register snapshot for the APB side
@@ -145,7 +158,14 @@ module fcrx_apb_core
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  fcrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_load) begin
       read_data <= selected;
     end

@@ -7,6 +7,7 @@ module fcrx_bufmgr
 (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
   input  logic            core_ready,
 
   // Page allocation, index = port
@@ -164,7 +165,25 @@ module fcrx_bufmgr
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    // Page registers, clocked on a grant to this port or at its frame end
+    logic grant_clk;
+    logic end_clk;
+
+    fcrx_clock_gate u_grant_gate (
+      .clk         (core_clk),
+      .enable      (alloc_grant[p]),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
+
+    fcrx_clock_gate u_end_gate (
+      .clk         (core_clk),
+      .enable      (end_here),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
       if (alloc_grant[p]) begin
         frame_last_page[p] <= alloc_page;
         if (frame_pages[p] == 6'd0) begin
@@ -175,6 +194,9 @@ module fcrx_bufmgr
         link_from[p] <= alloc_link_page[p];
         link_to[p]   <= alloc_page;
       end
+    end
+
+    always_ff @(posedge end_clk) begin
       if (end_here) begin
         splice_first[p] <= frame_first_page[p];
         splice_last[p]  <= frame_last_page[p];

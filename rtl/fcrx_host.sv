@@ -5,6 +5,7 @@
 module fcrx_host (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Descriptor requests from the core
   input  logic        dsc_req_valid,
@@ -78,6 +79,7 @@ module fcrx_host (
   fcrx_host_sender u_sender (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .hold                 (hold),
     .dsc_req_valid        (dsc_req_valid),
     .dsc_req_ready        (dsc_req_ready),
@@ -114,6 +116,7 @@ module fcrx_host (
   fcrx_host_owner u_owner (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .hold              (hold),
     .claim_valid       (claim_valid),
     .claim_page        (claim_page),

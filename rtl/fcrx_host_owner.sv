@@ -7,6 +7,7 @@ module fcrx_host_owner
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       hold,
 
   // Pages of the descriptor being sent, owned once it is accepted
@@ -53,13 +54,34 @@ module fcrx_host_owner
   assign claim_mask   = claim_valid ? (PAGES'(1) << claim_page) : '0;
   assign release_mask = return_keep ? (PAGES'(1) << return_page) : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= '0;
-      owned   <= '0;
-    end else begin
-      pending <= dsc_done ? '0 : (pending | claim_mask);
-      owned   <= (owned & ~release_mask) | (dsc_done ? pending : '0);
+  // Pages are claimed and returned one at a time, so each group of eight
+  // pages gets its own gated clock from the page decode. The enable takes a
+  // return before its ownership check, which keeps that check off the
+  // gate's early clock.
+  for (genvar group = 0; group < PAGES / 8; group++) begin : g_group
+    logic group_enable;
+    logic group_clk;
+
+    assign group_enable = dsc_done
+                        | (claim_valid & (claim_page[7:3] == 5'(group)))
+                        | (return_valid & (return_page[7:3] == 5'(group)));
+
+    fcrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending[8*group +: 8] <= '0;
+        owned[8*group +: 8]   <= '0;
+      end else begin
+        pending[8*group +: 8] <= dsc_done ? '0 : (pending[8*group +: 8] | claim_mask[8*group +: 8]);
+        owned[8*group +: 8]   <= (owned[8*group +: 8] & ~release_mask[8*group +: 8])
+                               | (dsc_done ? pending[8*group +: 8] : '0);
+      end
     end
   end
 

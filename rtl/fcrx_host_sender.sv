@@ -5,6 +5,7 @@
 module fcrx_host_sender (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
 
   // Descriptor requests from the core
@@ -94,18 +95,37 @@ module fcrx_host_sender (
   assign pop           = (phase == DONE) & dsc_done;
   assign head          = queue[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= '{
-        header:     {dsc_req_timeout, dsc_req_error, dsc_req_last, dsc_req_port,
-                     dsc_req_seq_id, dsc_req_ox_id, dsc_req_s_id},
-        offset:     dsc_req_offset,
-        page_count: dsc_req_page_count,
-        byte_count: dsc_req_byte_count,
-        head_page:  dsc_req_head_page,
-        entry:      dsc_req_entry
-      };
+  // Each entry is clocked only when a request is written into it
+  for (genvar index = 0; index < 2; index++) begin : g_queue
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = push & (write_pointer == 1'(index));
+
+    fcrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    request_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry <= '{
+          header:     {dsc_req_timeout, dsc_req_error, dsc_req_last, dsc_req_port,
+                       dsc_req_seq_id, dsc_req_ox_id, dsc_req_s_id},
+          offset:     dsc_req_offset,
+          page_count: dsc_req_page_count,
+          byte_count: dsc_req_byte_count,
+          head_page:  dsc_req_head_page,
+          entry:      dsc_req_entry
+        };
+      end
     end
+
+    assign queue[index] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,6 +300,22 @@ module fcrx_host_sender (
 
   always_ff @(posedge clk) begin
     entry_free_index <= head.entry;
+  end
+
+  // Stream data register, clocked only in the phases that load it
+  logic data_load;
+  logic data_clk;
+
+  assign data_load = load_ok & (phase inside {HEADER0, HEADER1, PAGES});
+
+  fcrx_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (load_ok) begin
       case (phase)
         HEADER0: host_dsc_data <= {12'd0, head.header};

@@ -616,12 +616,28 @@ module fcrx_seq
   always_ff @(posedge core_clk) begin
     if (segment_write) begin
       ctx_index <= d3_index;
-      ctx_wdata <= segment_row;
     end else if (end_any) begin
       ctx_index <= entry[end_port];
-      ctx_wdata <= commit_row;
     end else if (desc_start) begin
       ctx_index <= desc_segment ? segment_index : final_index;
+    end
+  end
+
+  // Write data, clocked only for a row write
+  logic wdata_clk;
+
+  fcrx_clock_gate u_wdata_gate (
+    .clk         (core_clk),
+    .enable      (segment_write | end_any),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (segment_write) begin
+      ctx_wdata <= segment_row;
+    end else if (end_any) begin
+      ctx_wdata <= commit_row;
     end
   end
 
@@ -757,7 +773,24 @@ module fcrx_seq
     d2_index   <= d1_index;
     d3_segment <= d2_segment;
     d3_index   <= d2_index;
+    if (d1_valid) begin
+      dsc_req_last <= ~d1_segment;
+    end
+  end
 
+  // Request fields, clocked only in the two cycles that load them. The
+  // header-stall proof reads dsc_req_last and dsc_req_valid, which stay on
+  // the free clock.
+  logic dsc_clk;
+
+  fcrx_clock_gate u_dsc_gate (
+    .clk         (core_clk),
+    .enable      (d1_valid | d3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dsc_clk)
+  );
+
+  always_ff @(posedge dsc_clk) begin
     // entry fields, cycle a+1
     if (d1_valid) begin
       dsc_req_s_id       <= field_s_id;
@@ -769,7 +802,6 @@ module fcrx_seq
       dsc_req_offset     <= field_seg_start;
       dsc_req_page_count <= field_page_count;
       dsc_req_entry      <= 6'(d1_index);
-      dsc_req_last       <= ~d1_segment;
     end
 
     // chain from the row, cycle a+3

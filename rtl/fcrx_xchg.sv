@@ -218,6 +218,20 @@ module fcrx_xchg
     end
   end
 
+  // Entry state changes only on a lookup, a frame end, a final descriptor,
+  // an entry free or an idle tick, so one gated clock serves every entry
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = lookup_valid | end_valid | final_issued | entry_free_valid | tick;
+
+  fcrx_clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   for (genvar i = 0; i < EXCHANGES; i++) begin : g_entry
     logic end_here;
     logic final_here;
@@ -241,7 +255,7 @@ module fcrx_xchg
     assign free_here    = entry_free_valid & (entry_free_index == 6'(i));
     assign timeout_here = tick & valid[i] & open[i] & ~in_flight[i] & ~(lookup_valid & hit_vector[i]) & (age[i] == 2'd3);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge state_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         valid[i]        <= 1'b0;
         open[i]         <= 1'b0;
