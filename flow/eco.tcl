@@ -32,9 +32,11 @@ report_clock_slack $output/5_eco_before.rpt
 # ------------------------------------------------------------------------------
 
 # The clock tree step sets each macro branch from placement estimates, which
-# miss the routed lead by up to 0.09 ns. Here the last delay stage of each
-# branch takes the size that brings the lead of its macros on their capture
-# flops nearest the middle of the 0.2 to 0.3 ns window.
+# miss the routed lead by up to 0.09 ns. Here the last two delay stages of
+# each branch take the sizes that bring the lead of its macros on their
+# capture flops nearest the middle of the 0.2 to 0.3 ns window. One stage
+# alone moves the lead in steps of about 0.1 ns, which left a branch 7 ps
+# under the window after routing.
 set lead_aim 0.25
 
 proc capture_lead {tap} {
@@ -66,6 +68,15 @@ proc capture_lead {tap} {
   return $leads
 }
 
+proc delay_stage_ahead {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -74,31 +85,48 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Trials keep the extracted wires; only the drive of the resized cell moves
+# Trials keep the extracted wires; only the drive of the resized cells moves
+set delay_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 foreach name {clock_north_macros clock_south_macros} {
-  set tap [$block findInst $name]
-  set last $tap
-  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
-      set last [$iterm getInst]
-    }
+  set tap    [$block findInst $name]
+  set last   [delay_stage_ahead $tap]
+  if {$last eq ""} {
+    set last $tap
   }
-  $last setDoNotTouch 0
+  set stages [list $last]
+  set second [delay_stage_ahead $last]
+  if {$second ne ""} {
+    lappend stages $second
+  }
+  foreach stage $stages {
+    $stage setDoNotTouch 0
+  }
   set best ""
-  foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-    $last swapMaster [$db findMaster $cell]
-    set leads [capture_lead $tap]
-    set low  [tcl::mathfunc::min {*}$leads]
-    set high [tcl::mathfunc::max {*}$leads]
-    set error [expr {max(abs($low - $lead_aim), abs($high - $lead_aim))}]
-    puts [format "eco: %-20s %-14s lead %.3f to %.3f ns" $name $cell $low $high]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $cell $error]
+  foreach cell $delay_sizes {
+    foreach second_cell [expr {[llength $stages] > 1 ? $delay_sizes : [list {}]}] {
+      $last swapMaster [$db findMaster $cell]
+      if {$second_cell ne ""} {
+        $second swapMaster [$db findMaster $second_cell]
+      }
+      set leads [capture_lead $tap]
+      set low  [tcl::mathfunc::min {*}$leads]
+      set high [tcl::mathfunc::max {*}$leads]
+      set error [expr {max(abs($low - $lead_aim), abs($high - $lead_aim))}]
+      puts [format "eco: %-20s %-14s %-14s lead %.3f to %.3f ns" $name $cell $second_cell $low $high]
+      if {$best eq "" || $error < [lindex $best 2]} {
+        set best [list $cell $second_cell $error]
+      }
     }
   }
-  $last swapMaster [$db findMaster [lindex $best 0]]
-  $last setDoNotTouch 1
-  puts "eco: [$last getName] ahead of the $name macros set to [lindex $best 0]"
+  lassign $best cell second_cell
+  $last swapMaster [$db findMaster $cell]
+  if {$second_cell ne ""} {
+    $second swapMaster [$db findMaster $second_cell]
+  }
+  foreach stage $stages {
+    $stage setDoNotTouch 1
+  }
+  puts "eco: [join [lmap stage $stages {$stage getName}] {, }] ahead of the $name macros set to [join [lrange $best 0 [expr {[llength $stages] - 1}]] {, }]"
 }
 
 # ------------------------------------------------------------------------------
