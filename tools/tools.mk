@@ -145,7 +145,7 @@ $(PLACE_DIR)/2_1_stitch.odb: $(PLACE_DIR)/stitch_inputs.sha256
 place: $(PLACE_DIR)/2_place.odb
 
 $(PLACE_DIR)/place_inputs.sha256: $(PLACE_DIR)/2_1_stitch.odb FORCE
-	$(call input_hash,$(PLACE_DIR)/2_1_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/report.tcl,$(LAYPNR) --version)
+	$(call input_hash,$(PLACE_DIR)/2_1_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/reset_tree.tcl flow/report.tcl,$(LAYPNR) --version)
 
 $(PLACE_DIR)/2_place.odb: $(PLACE_DIR)/place_inputs.sha256
 	$(PNR_ENV) FLOW_DB=$(PLACE_DIR)/2_1_stitch.odb FLOW_OUTPUT=$(PLACE_DIR) FLOW_STEP=place \
@@ -361,6 +361,26 @@ bench-old-arbiter:
 	  BENCH_PROBES="$(BENCH_PROBES) tests/cases/old_page_arbiter_probe.sv"
 
 .PHONY: bench-old-arbiter
+
+# ------------------------------------------------------------------------------
+#  Clock gate enable rates on the workload
+# ------------------------------------------------------------------------------
+
+# Every clock gate of the RTL counts the core cycles with its enable high,
+# through a bound monitor, in the workload run of the testbench. The table
+# gives each gate's registers from the synthesized netlist.
+GATE_RATE_DIR := $(BUILD)/gate_rates
+
+gate-rates: $(SYNTH_DIR)/fcrx.v
+	@mkdir -p $(GATE_RATE_DIR)
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_FLAGS) $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  scripts/gate_rates.sv --top fcrx_tb +test=workload > $(GATE_RATE_DIR)/workload.log 2>&1 \
+	  || { tail -5 $(GATE_RATE_DIR)/workload.log; exit 1; }
+	$(PYTHON) scripts/gate_rates.py $(GATE_RATE_DIR)/workload.log $(SYNTH_DIR)/fcrx.v \
+	  > $(GATE_RATE_DIR)/gate_rates.txt || { cat $(GATE_RATE_DIR)/gate_rates.txt; exit 1; }
+	@cat $(GATE_RATE_DIR)/gate_rates.txt
+
+.PHONY: gate-rates
 
 # ------------------------------------------------------------------------------
 #  CI: the flow through placement and its checks
@@ -579,6 +599,15 @@ clock-report: $(FINISH_DIR)/6_final.odb
 	  status=$$?; sed -n '/^clock_report:/,$$p' $(FINISH_DIR)/clock_report.log; \
 	  grep '^ERROR' $(FINISH_DIR)/clock_report.log; exit $$status
 
+# Hold into the data-store write port at the fast corner, pin by pin, on the
+# parasitics of the last whole sign-off run
+HOLD_SPEF ?= $(BUILD)/signoff/full/parasitics/fast_1p32V_m40C.spef
+
+write-port-hold: $(FINISH_DIR)/6_final.odb
+	HOLD_DEF=$(FINISH_DIR)/6_final.def HOLD_SPEF=$(HOLD_SPEF) \
+	  $(OPENROAD) -no_init -exit scripts/write_port_hold.tcl > $(FINISH_DIR)/write_port_hold.log 2>&1; \
+	  status=$$?; grep -E '^(write_port_hold|ERROR)' $(FINISH_DIR)/write_port_hold.log; exit $$status
+
 # The two flops of the test layout lie four delay cells apart on the clock
 clock-report-bad: $(GRADE_DIR)/done
 	@mkdir -p $(BUILD)
@@ -605,7 +634,7 @@ trunk-report-bad:
 	  if [ $$status -eq 1 ]; then echo "trunk report refused the bad trunks, as it must"; \
 	  else echo "trunk report gave $$status on the bad trunks"; exit 1; fi
 
-.PHONY: cts groute route eco finish views view-arcs gds handoff picture \
+.PHONY: cts groute route eco finish views view-arcs gds handoff picture write-port-hold \
         clock-report clock-report-bad trunk-report trunk-report-bad
 
 # ------------------------------------------------------------------------------
