@@ -21,13 +21,24 @@ gds   = "build/gds/fcrx.gds"
 [frozen]
 start  = "build/slot/build/floorplan/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 takes the slot of release 1.2: new base layers, the same ports, pins and outline"
+reason = "releases 1.3 and 1.4 take the slot of release 1.2: new base layers, the same ports, pins and outline"
 
 # ------------------------------------------------------------------------------
-#  Goals of release 1.3
+#  Goals of releases 1.3 and 1.4
 # ------------------------------------------------------------------------------
 
 # Eight-frame sequences of maximum frames on both ports at line rate
 [[goal]]
 figure = "bench_long_sequence_line_rate_pct"
 min    = 100
+
+# Power on the workload at the typical corner, 12.8% below release 1.3
+[[goal]]
+figure = "power_mw"
+max    = 33.0
+
+# The same workload as release 1.3, so that the power figures compare
+[[goal]]
+figure = "bench_cycles"
+min    = 8664
+max    = 8664
