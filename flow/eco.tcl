@@ -186,8 +186,9 @@ foreach inst [$block getInsts] {
 puts "eco: wires of $touched nets removed for routing again"
 
 # Trunks that the router wrote as single-width taper for longer than pin
-# access (4 um, as the trunk report counts it) are routed again ahead of all
-# other nets. In a crowded spot the first route gives up the rule near a
+# access (4 um, as the trunk report counts it), or that it took down to
+# Metal1 to Metal3 farther than that from a pin, are routed again ahead of
+# all other nets. In a crowded spot the first route gives up the rule near a
 # pin; the gated trunks of the exchange entries meet in a few spots, where
 # forty of them can pass within 30 um. The trunks that pass within 15 um of
 # a taper are therefore routed again too, after it, and the routed result is
@@ -213,26 +214,47 @@ proc trunk_wires {def_path} {
     if {[string first NONDEFAULTRULE $line] >= 0} {
       set rule 1
     }
-    if {$rule && [regexp {Metal[1-5]( TAPER)? \( (-?[0-9]+) (-?[0-9]+) \) \( (\S+) (\S+) \)} $line -> taper x0 y0 x1 y1]} {
+    if {$rule && [regexp {Metal([1-5])( TAPER)? \( (-?[0-9]+) (-?[0-9]+) \) \( (\S+) (\S+) \)} $line -> layer taper x0 y0 x1 y1]} {
       set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
       set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
       lappend wires [list $net [expr {$taper ne ""}] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
-                                                     [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                                                     [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $layer]
     }
   }
   close $channel
   return $wires
 }
 
-# Tapered trunks, then the trunks near their tapers, as two lists of names
+# A wire within reach of one of its net's pins, in database units
+proc near_pin {name x0 y0 x1 y1 reach} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set gap_x [expr {max(0, max([$box xMin] - $x1, $x0 - [$box xMax]))}]
+    set gap_y [expr {max(0, max([$box yMin] - $y1, $y0 - [$box yMax]))}]
+    if {$gap_x + $gap_y <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tapered or lowered trunks, then the trunks near those wires, as two lists
+# of names
 proc tapered_trunks {def_path limit reach} {
   global dbu
   set wires [trunk_wires $def_path]
   set tapered {}
   set boxes {}
   foreach wire $wires {
-    lassign $wire net taper x0 y0 x1 y1
-    if {$taper && ($x1 - $x0) + ($y1 - $y0) > $limit * $dbu} {
+    lassign $wire net taper x0 y0 x1 y1 layer
+    set length [expr {($x1 - $x0) + ($y1 - $y0)}]
+    set lowered [expr {$layer < 4 && ![near_pin $net $x0 $y0 $x1 $y1 [expr {round($limit * $dbu)}]]}]
+    if {($taper && $length > $limit * $dbu) || $lowered} {
       lappend tapered $net
       set margin [expr {round($reach * $dbu)}]
       lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
@@ -241,7 +263,7 @@ proc tapered_trunks {def_path limit reach} {
   set tapered [lsort -unique $tapered]
   set near {}
   foreach wire $wires {
-    lassign $wire net taper x0 y0 x1 y1
+    lassign $wire net taper x0 y0 x1 y1 layer
     if {$net in $tapered || $net in $near} {
       continue
     }
@@ -269,7 +291,7 @@ proc destroy_wires {names} {
 set dbu [$block getDbUnitsPerMicron]
 lassign [tapered_trunks [file rootname $::env(FLOW_DB)].def 4.0 15.0] tapered near
 destroy_wires [concat $tapered $near]
-puts "eco: [llength $tapered] trunk nets with taper beyond pin access routed again first: [join $tapered {, }]"
+puts "eco: [llength $tapered] trunk nets with taper or lower layers beyond pin access routed again first: [join $tapered {, }]"
 puts "eco: [llength $near] trunk nets near them routed again"
 
 global_route -end_incremental -congestion_report_file $output/5_eco_congestion.rpt
@@ -282,7 +304,7 @@ if {[llength $tapered]} {
 for {set round 1} {$round <= 3} {incr round} {
   write_def $output/5_eco_taper.def
   lassign [tapered_trunks $output/5_eco_taper.def 4.0 15.0] tapered near
-  puts "eco: round $round, [llength $tapered] trunk nets with taper beyond pin access, [llength $near] near them: [join $tapered {, }]"
+  puts "eco: round $round, [llength $tapered] trunk nets with taper or lower layers beyond pin access, [llength $near] near them: [join $tapered {, }]"
   if {![llength $tapered]} {
     break
   }
