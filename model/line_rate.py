@@ -15,16 +15,22 @@
 #         descriptor waits; two ports wanting a release are served in turn
 #   5.3   commit at the end word; every frame of the model ends good
 #   5.4   cut only while (F - R) + D < 33 (release 1.1), or while F + D is
-#         below 231 less the pages of the frames in flight (release 1.2); the
-#         longest open chain with no frame in flight, as chosen two cycles
-#         before, and none for 2 cycles after a frame end
+#         below 231 less the pages of the frames in flight (releases 1.2 and
+#         1.3); the longest open chain with no frame in flight, as chosen two
+#         cycles before, and none for 2 cycles after a frame end. Release
+#         1.3 starts a cut only while no header is open and no end word is
+#         held on either port, and 64 cycles or more after the last cut
+#         started, and starts no descriptor while a header waits (section 3)
 #   11.1  a word reaches the line FIFO 2 line cycles after the line, and the
 #         core reads it after the write pointer synchronizer
 #   11.3  33 pages back a credit, 256 pages of 64 bytes
 # From the RTL: 42 exchange entries; a descriptor is queued to the host (2
 # deep) 4 cycles after its start and D counts its pages from then; no cut for
 # 4 cycles after a segment is queued; a walk restarts 3 cycles late after each
-# page-list word; the last word leaves 2 cycles after the last link.
+# page-list word; the last word leaves 2 cycles after the last link. A header
+# is open from the cycle after its first word leaves the FIFO to its lookup
+# (header_open), and an end word is held while it waits at the head of the
+# FIFO past the pipeline pause (ending).
 # From the testbench: frames of SOF, 6 header words, payload, CRC and EOF, then
 # 6 idles; the host takes every descriptor word at once, reads a 64-bit word a
 # cycle with data 4 cycles later and returns each page once read; line rate is
@@ -36,7 +42,11 @@
 # four pages and the page bus wait; context SRAM accesses other than cuts,
 # descriptor starts and lookups, so no header stall behind a commit. Frames of
 # 0 or 2,112 bytes leave no part-filled page. Delays are within a few cycles
-# of the RTL, not exact.
+# of the RTL, not exact. An end word is taken in the cycle in which it reaches
+# the head if the slot is free, where the RTL first moves the port to its end
+# state and waits for the packer, so the model holds an end word 1 to 3 cycles
+# less (--end-state adds the end state's cycle). Both ports share one line
+# clock, so port B keeps a whole number of line cycles behind port A.
 
 import argparse
 import collections
@@ -53,6 +63,9 @@ WORDS_PER_PAGE = 16
 READS_PER_PAGE = 8
 GAP = 6
 MAX_PAYLOAD_WORDS = 528
+MAX_FRAME_LINE = 9 + MAX_PAYLOAD_WORDS + GAP
+MIN_FRAME_LINE = 9 + GAP
+CUT_SPACING = 64
 READ_LATENCY = 4
 HEADER, LAST_HEADER, PAYLOAD, END = range(4)
 
@@ -74,7 +87,7 @@ class Sender:
         self.queue = collections.deque()
         self.credits = credits
         self.frame = None
-        self.index = self.gap_left = 0
+        self.index = self.gap_left = self.start = 0
         self.measure = self.armed = False
         self.ideal = self.busy = 0
         self.sofs = self.r_rdys = self.sent = self.visible = 0
@@ -95,6 +108,7 @@ class Model:
         self.trigger = trigger
         self.host = host
         self.phases = collections.deque(phases)
+        self.line_edge = 0
         self.senders = [Sender(options.sender_credits) for _ in range(2)]
         self.fifo = [collections.deque(), collections.deque()]
         self.pause, self.frame_entry, self.frame_pages = [0, 0], [None, None], [0, 0]
@@ -115,6 +129,16 @@ class Model:
         self.host_queue, self.jobs, self.returns = (collections.deque() for _ in range(3))
         self.results = []
 
+        # Cut rule of release 1.3 and the waits of wanted cuts
+        self.spacing = 0
+        self.header_open, self.end_seen = [False, False], [False, False]
+        self.wait = self.hold = self.hold_by_frames = 0
+        self.longest_wait = self.longest_hold = self.longest_hold_by_frames = 0
+        self.first_cut = None
+        self.lapses = 0
+        self.last_end = [None, None]
+        self.largest = 0
+
     def line_step(self, k):
         # FIFO write 2 line cycles on, seen after the first core edge and two flops
         available = (k + 2) * LINE_UNITS // CORE_UNITS + 3
@@ -130,7 +154,8 @@ class Model:
             s.sent += s.r_rdy
 
             # Sender and its line-rate count
-            if s.frame is None and s.gap_left == 0 and s.queue and s.credits > 0:
+            if (s.frame is None and s.gap_left == 0 and s.queue and s.credits > 0
+                    and k >= s.start):
                 if s.armed:
                     s.measure, s.armed = True, False
                     s.ideal = s.busy = 0
@@ -192,6 +217,7 @@ class Model:
         # Line FIFO read side
         lookup_request = [False, False]
         end_request = [False, False]
+        header_pop, ending = [False, False], [False, False]
         for p in (0, 1):
             q = self.fifo[p]
             if not q or q[0][0] > n or n < self.pause[p]:
@@ -199,22 +225,40 @@ class Model:
             kind = q[0][1]
             if kind == HEADER:
                 q.popleft()
+                header_pop[p] = True
             elif kind == PAYLOAD:
                 if q.popleft()[2] % WORDS_PER_PAGE == 0:
                     self.take_page(n, p)
+            elif kind == LAST_HEADER:
+                lookup_request[p] = True
             else:
-                (lookup_request if kind == LAST_HEADER else end_request)[p] = True
+                ending[p] = True
+                end_request[p] = self.end_seen[p] or not self.options.end_state
+                self.end_seen[p] = True
 
-        # Slot: cut write, frame end, descriptor start, lookup
+        # Slot: cut write, frame end, then a descriptor start ahead of a lookup,
+        # or from release 1.3 a lookup ahead of a descriptor start
         cut_write = self.stage[2] is not None and self.stage[2][0] == "segment"
         end_port = None if cut_write else self.arbitrate(end_request, self.end_last)
         winner = self.winners[0]
         start = None
-        if self.dsc_req is None and self.stage == [None] * 3 and end_port is None:
+        rule_1_3 = self.trigger == "1.3"
+        path_free = self.dsc_req is None and self.stage == [None] * 3
+        slot_free = path_free and end_port is None and not (rule_1_3 and any(lookup_request))
+        frames_hold = rule_1_3 and (any(self.header_open) or any(ending))
+        cut_path = path_free and not self.finals and self.spacing == 0
+        if slot_free:
             if self.finals:
                 start = ("final", self.finals.pop(0))
-            elif self.segment_needed and self.eligible(winner) and self.guard == 0:
+            elif (self.segment_needed and self.eligible(winner) and self.guard == 0
+                  and self.spacing == 0 and not frames_hold):
                 start = ("segment", winner)
+        self.measure_wait(cut_path, winner, start, frames_hold)
+        if start is not None and start[0] == "segment":
+            self.first_cut = n if self.first_cut is None else self.first_cut
+            self.spacing = CUT_SPACING - 1 if rule_1_3 else 0
+        elif self.spacing:
+            self.spacing -= 1
         cut_busy = any(s is not None and s[0] == "segment" for s in self.stage)
         lookup_port = None
         if not cut_busy and start is None and end_port is None:
@@ -235,11 +279,15 @@ class Model:
             entry.in_flight = True
             self.frame_entry[p] = (entry, last)
             self.pause[p] = n + 4
+        for p in (0, 1):
+            self.header_open[p] = (self.header_open[p] or header_pop[p]) and lookup_port != p
 
         # Commit
         if end_port is not None:
             p = self.end_last = end_port
             self.fifo[p].popleft()
+            self.end_seen[p] = False
+            self.last_end[p] = n
             entry, last = self.frame_entry[p]
             entry.chain += self.frame_pages[p]
             entry.in_flight = False
@@ -277,6 +325,7 @@ class Model:
             kind, entry = self.stage[2]
             self.cut_pages += entry.chain
             self.dsc_req = (kind, entry, entry.chain, n)
+            self.largest = max(self.largest, entry.chain)
             entry.chain = 0
         self.stage = [start] + self.stage[:2]
         if accepted_segment:
@@ -360,6 +409,27 @@ class Model:
         self.closing_seen = any(not e.open for e in self.entries.values())
         self.check(n)
 
+    def measure_wait(self, cut_path, winner, start, frames_hold):
+        # A wait runs from the first cycle in which a segment is wanted from an
+        # eligible chain to its cut. Its hold counts the cycles in which only
+        # the frames kept the cut back: no descriptor under way or pending and
+        # the spacing run out.
+        cutting = [s[1] for s in self.stage + [self.dsc_req] if s is not None]
+        wanted = self.segment_needed and self.eligible(winner) and winner not in cutting
+        if wanted and (start is None or start[0] != "segment"):
+            self.wait += 1
+            self.longest_wait = max(self.longest_wait, self.wait)
+            if cut_path:
+                self.hold += 1
+                self.hold_by_frames += frames_hold
+                if self.hold > self.longest_hold:
+                    self.longest_hold = self.hold
+                    self.longest_hold_by_frames = self.hold_by_frames
+            return
+        if self.wait and not wanted and self.segment_needed:
+            self.lapses += 1
+        self.wait = self.hold = self.hold_by_frames = 0
+
     def check(self, n):
         held = (self.free + sum(self.frame_pages) + self.cut_pages + self.host_pages
                 + sum(e.chain for e in self.entries.values()))
@@ -375,18 +445,19 @@ class Model:
 
     def next_phase(self):
         frames = self.phases.popleft()
+        lag = frames[2] if len(frames) > 2 else self.options.lag
         for p, s in enumerate(self.senders):
             s.queue.extend(frames[p])
             s.measure, s.armed = False, bool(frames[p])
+            s.start = self.line_edge + lag * p
 
     def run(self, limit):
         count = len(self.phases)
         self.next_phase()
-        line_edge = 0
         for n in range(limit):
-            while line_edge * LINE_UNITS <= n * CORE_UNITS:
-                self.line_step(line_edge)
-                line_edge += 1
+            while self.line_edge * LINE_UNITS <= n * CORE_UNITS:
+                self.line_step(self.line_edge)
+                self.line_edge += 1
             self.core_step(n)
             if len(self.results) < count and all(s.idle() for s in self.senders):
                 self.results.append(([s.ideal * s.measure for s in self.senders],
@@ -411,7 +482,9 @@ def simulate(options, trigger, host, phases):
     model = Model(options, trigger, host, phases)
     model.run(5000000)
     span = 0 if model.read_first is None else model.read_last - model.read_first + 1
-    return model.results, model.segments, model.reads, span
+    waits = (model.longest_wait, model.longest_hold, model.longest_hold_by_frames,
+             model.lapses, model.first_cut, model.last_end)
+    return model.results, model.segments, model.reads, span, waits, model.largest
 
 
 def simulate_case(case):
@@ -424,8 +497,10 @@ def rate(results):
 
 def main():
     parser = argparse.ArgumentParser(description="FCRX line-rate cycle model")
-    parser.add_argument("--trigger", choices=("1.1", "1.2", "current", "all-credits", "both"),
-                        default="both", help="current and all-credits are 1.1 and 1.2")
+    parser.add_argument("--trigger", default="all",
+                        help="segment rules by release, 1.1, 1.2 or 1.3 or a list of them, "
+                             "all, or both for 1.1 and 1.2 (current and all-credits are 1.1 "
+                             "and 1.2)")
     parser.add_argument("--host", choices=("bench", "serial", "both"), default="both",
                         help="serial: every page read before the next descriptor is taken")
     parser.add_argument("--lengths", default="1,2,4,6,8,16")
@@ -438,13 +513,19 @@ def main():
                         help="cycles with no cut after a frame end")
     parser.add_argument("--return-whole", action="store_true",
                         help="host returns a descriptor's pages once all are read")
+    parser.add_argument("--lag", type=int, default=0,
+                        help="line cycles by which port B starts after port A")
+    parser.add_argument("--end-state", action="store_true",
+                        help="an end word spends a cycle in the end state before its slot")
     parser.add_argument("--jobs", type=int, default=4, help="worker processes")
     parser.add_argument("--output")
     options = parser.parse_args()
 
     lengths = [int(x) for x in options.lengths.split(",")]
-    trigger = {"current": "1.1", "all-credits": "1.2"}.get(options.trigger, options.trigger)
-    triggers = ("1.1", "1.2") if trigger == "both" else (trigger,)
+    triggers = {"all": ("1.1", "1.2", "1.3"), "both": ("1.1", "1.2"), "current": ("1.1",),
+                "all-credits": ("1.2",)}.get(options.trigger, options.trigger.split(","))
+    if not set(triggers) <= {"1.1", "1.2", "1.3"}:
+        parser.error("--trigger: no release %s" % options.trigger)
     hosts = ("bench", "serial") if options.host == "both" else (options.host,)
     began = time.time()
     lines = []
@@ -455,7 +536,10 @@ def main():
 
     emit("FCRX line-rate cycle model: %d entries, walk %d cycles a page, cut wait %d, "
          "pages returned %s" % (options.entries, options.walk_cycles, options.cut_wait,
-                               "after the whole descriptor" if options.return_whole else "as read"))
+                               "after the whole descriptor" if options.return_whole else "as read"),
+         "End word taken %s, port B %d line cycles behind port A"
+         % ("after a cycle in the end state" if options.end_state else "at the head",
+            options.lag))
 
     # Cases
     minimum = [sequences(160, 1, 0, 1000 * p) for p in (0, 1)]
@@ -472,31 +556,73 @@ def main():
                      if p < ports else [] for p in (0, 1)]
             cases.append((options, trigger, host, [phase]))
 
+    # Cut hold: one maximum frame leaves an open chain that wants a cut, and
+    # both ports send minimum frames, those of port B a whole number of line
+    # cycles behind those of A. The chain's sequence ends after them.
+    lags = range(MIN_FRAME_LINE)
+    holds = [(trigger, host, length) for trigger in triggers for host in hosts
+             for length in lengths]
+    ahead = MAX_FRAME_LINE // MIN_FRAME_LINE
+    for trigger, host, length in holds:
+        for lag in lags:
+            port_a = ([(MAX_PAYLOAD_WORDS, 9999, False)] + sequences(192 // length, length, 0, 0)
+                      + [(0, 9999, True)])
+            port_b = sequences(-(-(192 + ahead) // length), length, 0, 1000)
+            start_b = MAX_FRAME_LINE - ahead * MIN_FRAME_LINE + lag
+            cases.append((options, trigger, host, [(port_a, port_b, start_b)]))
+
     status = 0
     try:
         with multiprocessing.Pool(options.jobs) as pool:
             outcomes = pool.map(simulate_case, cases, chunksize=1)
 
         emit("", "Workload run, both ports: 160 single minimum frames each, then 2",
-             "sequences of 4 maximum frames each", "",
-             "%-7s  %-6s  %6s  %8s  %8s  %9s"
-             % ("Trigger", "Host", "All", "Minimum", "Maximum", "Segments"))
-        for (trigger, host), (results, segments, _, _) in zip(workload, outcomes):
-            emit("%-7s  %-6s  %5d%%  %7d%%  %7d%%  %9d"
-                 % (trigger, host, rate(results), rate(results[:1]), rate(results[1:]), segments))
+             "sequences of 4 maximum frames each. Longest wait of a wanted cut and",
+             "its hold (cycles with the spacing run out and no other descriptor",
+             "under way), in core cycles.", "",
+             "%-7s  %-6s  %6s  %8s  %8s  %9s  %5s  %5s"
+             % ("Release", "Host", "All", "Minimum", "Maximum", "Segments", "Wait", "Hold"))
+        for (trigger, host), outcome in zip(workload, outcomes):
+            results, segments, waits = outcome[0], outcome[1], outcome[4]
+            emit("%-7s  %-6s  %5d%%  %7d%%  %7d%%  %9d  %5d  %5d"
+                 % (trigger, host, rate(results), rate(results[:1]), rate(results[1:]),
+                    segments, waits[0], waits[1]))
 
         emit("", "Line rate by frames a sequence, sequences back to back, 192 minimum or",
              "48 maximum frames a port. Read port (host reads over the core cycles",
-             "from the first read to the last) and segments with both ports sending.", "",
-             "%-7s  %-6s  %-7s  %6s  %6s  %7s  %9s  %9s"
-             % ("Trigger", "Host", "Frames", "Length", "1 port", "2 ports", "Read port",
-                "Segments"))
+             "from the first read to the last), segments, largest descriptor in",
+             "pages, longest wait and hold of a wanted cut, and wanted cuts that",
+             "lapsed as their chain came in flight, with both ports sending.", "",
+             "%-7s  %-6s  %-7s  %6s  %6s  %7s  %9s  %8s  %5s  %5s  %5s  %6s"
+             % ("Release", "Host", "Frames", "Length", "1 port", "2 ports", "Read port",
+                "Segments", "Pages", "Wait", "Hold", "Lapsed"))
         for index, (trigger, host, name, length) in enumerate(rows):
             one = outcomes[len(workload) + 2 * index]
             two = outcomes[len(workload) + 2 * index + 1]
             use = "%d%%" % (100 * two[2] // two[3]) if two[2] else "-"
-            emit("%-7s  %-6s  %-7s  %6d  %5d%%  %6d%%  %9s  %9d"
-                 % (trigger, host, name, length, rate(one[0]), rate(two[0]), use, two[1]))
+            emit("%-7s  %-6s  %-7s  %6d  %5d%%  %6d%%  %9s  %8d  %5d  %5d  %5d  %6d"
+                 % (trigger, host, name, length, rate(one[0]), rate(two[0]), use, two[1],
+                    two[5], two[4][0], two[4][1], two[4][3]))
+
+        emit("", "Cut hold: one maximum frame on port A leaves an open chain of 33 pages,",
+             "then both ports send minimum frames, 192 on port A, those of port B",
+             "0 to %d line cycles behind, and the chain's sequence ends after them." % lags[-1],
+             "Worst hold over the lags in core cycles, the cycles of it with a header",
+             "open or an end word held, and the lags in which no cut started before",
+             "the minimum frames of a port ended.", "",
+             "%-7s  %-6s  %6s  %6s  %5s  %7s  %6s  %5s  %s"
+             % ("Release", "Host", "Length", "2 ports", "Hold", "Hdr/end", "At lag", "Wait",
+                "Held to the end"))
+        base = len(workload) + 2 * len(rows)
+        for index, (trigger, host, length) in enumerate(holds):
+            runs = outcomes[base + index * len(lags):base + (index + 1) * len(lags)]
+            worst = max(lags, key=lambda lag: runs[lag][4][1])
+            waits = runs[worst][4]
+            ended = [lag for lag in lags
+                     if runs[lag][4][4] is None or runs[lag][4][4] > min(runs[lag][4][5])]
+            emit("%-7s  %-6s  %6d  %5d%%  %5d  %7d  %6d  %5d  %s"
+                 % (trigger, host, length, min(rate(r[0]) for r in runs), waits[1], waits[2],
+                    worst, waits[0], ",".join(map(str, ended)) or "none"))
         emit("", "PASS: pages and credits counted in every cycle, every run drained")
     except ModelError as error:
         emit("FAIL: " + str(error))
