@@ -227,8 +227,10 @@ foreach {name driver group} [list \
 #  Clock gates
 # ------------------------------------------------------------------------------
 
-# A clock gate drives at most five flops or one buffer, which roots the tree
-# of its gated clock
+# A clock gate drives one buffer, which roots the tree of its gated clock.
+# The gate is an X1 cell: driving three flops of a header word spread over
+# the sequence unit, it gave 150.14 ps of clock slew at the typical corner,
+# over the 150 ps limit.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -238,9 +240,6 @@ foreach inst [$block getInsts] {
 set gated_nets {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  if {[llength [$gated getITerms]] - 1 <= 5} {
-    continue
-  }
   set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
   insert_buffer -net [$gated getName] -buffer_cell sg13g2_buf_8 \
     -buffer_name ${name}root -net_name ${name}tree
