@@ -693,3 +693,136 @@ The findings below were made. Results are those of the runs named.
        register 295.8 um; run 025, the trial change on the 1.3 layout with
        0 cells changed and the frozen, equivalence, DRC, LVS and timing
        checks passing
+
+
+8  Findings on the register power change (release 1.4)
+=======================================================
+
+The plan of release 1.4 gates idle register groups with the test-enabled
+clock gate already in use, plans the core reset tree, takes new base layers
+in the same slot, and keeps the testbench and the function. It was read once
+against the requirements, the RTL, the proof scripts, the clock tree script
+and the per-instance power, timing and clock reports of the release run of
+release 1.3 (run 027), before any run. Its basis was found sound in four
+points. Gated and ungated core registers already balance, with clock
+arrivals of 1.965 to 2.173 ns against 1.995 to 2.209 ns at the slow corner.
+The candidate enable paths keep at least 0.76 ns of slack against a gate
+clock that arrives about 0.52 ns ahead of its registers. The core reset has
+2.62 ns of recovery slack and 0.26 ns of removal slack. The goal of 33.0 mW
+can be reached from the idle candidates and their share of the clock
+network. The findings below were made. Results are those of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR25
+     - The proofs take the clock gate as a stand-in that passes its clock,
+       and their scripts cut the registers behind the gates free. Gated on
+       ``read_load``, the line FIFO output register (38 a port) breaks the
+       read-side proof either way. If its code leaves the load to the gate,
+       it loads on every edge under the stand-in, and the check that the
+       head word changes only on a load fails at depth 1. Cut free, it
+       leaves that check unprovable, and with it the W1-to-W5 order that
+       the stall proof assumes of the FIFO head. Gating the sequence unit's
+       per-port position, page and word count does the same to the stall
+       proof.
+     - high
+     - Every register that the stall proof or its FIFO-head assumptions
+       read stays on the free clock. The set is the cone of influence of
+       the proof's assertions and assumptions, taken with yosys on the
+       proof's own model with its cut list applied, and the Specification,
+       section 16.4, lists it with the reason. The proof scripts and cut
+       lists are not changed.
+     - ``make proof`` and ``make proof-bad``, unchanged, on the 1.4 RTL.
+       The list of the Specification, section 16.4.
+     - pass: run 029, stall_prove, stall_cover, fifo_prove and fifo_cover
+       pass with the bound of 1 cycle
+   * - DR26
+     - A target of 7.0 mW for the clock network would need the whole leaf
+       share of the gating in theory, and the other clock tree levers
+       return about 0.3 mW. Larger leaves gain nothing, since 255 of the
+       266 buf_2 and 86 of the 90 buf_4 core leaves already drive 8 sinks,
+       the fanout limit. Of the 1,259 buf_16, 1,171 sit below gates and
+       draw 0.29 mW in all. The 34 delay stages (0.48 mW) carry 1.034 ns on
+       the south macro branch, which route balancing cannot give in wire
+       under the clock transition limit of 0.4 ns.
+     - high
+     - No larger leaves and no route balancing. The clock network has no
+       target of its own. Its recoverable part is derived group by group
+       from the load rates (Specification, section 16.5), and the target
+       stays at 33.0 mW for the whole block.
+     - Sign-off power by group, with the register and clock power of each
+       unit against release 1.3, in the record of the release run.
+     - pass: run 031, clock network 9.02 to 7.48 mW, registers 22.45 to
+       15.11 mW, total 37.83 to 28.89 mW; by unit in the record of run
+       031
+   * - DR27
+     - The register basis of the plan counted groups that release 1.3
+       already gates (line FIFO rows, 1,216 registers; header words and
+       context row, 262; APB configuration, 84 at 0.002 mW) and groups
+       with no shared enable. The 512 page-ownership bits (2.51 mW) are set
+       and cleared one page at a time, and the read-port registers load in
+       every cycle. An enable on the read-data register would hold it
+       outside its valid cycles. A mutant with that enable stuck at 1 then
+       changes the port only there, which the locked bench does not check,
+       and the mutant bar leaves a margin of 2 mutants.
+     - medium
+     - The basis is rebuilt from groups that release 1.3 leaves ungated and
+       that share a load condition, about 1,600 registers and 8.1 mW. The
+       groups that load at line rate, about 600 registers, stay out of it.
+       The page-ownership bits are gated in groups of eight pages by their
+       write decode. Read-port and other output registers that load every
+       cycle are not changed.
+     - The Specification's list of gated groups with load rates and
+       expected savings. The mutant check of the 1.4 RTL against the locked
+       bench.
+     - pass: Specification, sections 16.3 and 16.4 (rates of run 029);
+       run 031, 28 of 30 and 20 of 20 mutants against the locked bench,
+       the two survivors those of release 1.3
+   * - DR28
+     - Hold of the write port at the fast corner had 0.0400 ns of slack in
+       release 1.3 (``store_write_data[22]`` to ``A_DIN[22]`` of bank 2,
+       and 0.0401 ns on bank 3). The write register hangs on the middle
+       tap (0.891 ns, slow) and the macro clock on the south macro branch
+       (1.021 ns). Moving x ns of that branch from buffer stages into route
+       or tap position keeps the lead at the slow corner but makes the
+       macro clock about 0.34 x later at fast, because wire is 1.3 times
+       and a buf_16 2.4 times faster there. One stage's worth, 0.12 ns,
+       uses up the slack.
+     - medium
+     - The macro branches keep their delay in cells. The hold slack of the
+       write port's ``A_DIN`` and ``A_ADDR`` at the fast corner is reported
+       by name in the record of the release run.
+     - Flow timing and sign-off hold at the fast corner on the write port,
+       by name.
+     - pass: run 031, worst ``A_DIN`` 0.0687 ns (bank 2, half 1,
+       ``A_DIN[2]``), worst ``A_ADDR`` 0.1102 ns (bank 1, half 0,
+       ``A_ADDR[4]``), against 0.0400 ns on ``A_DIN[22]`` in release 1.3
+       (``make write-port-hold`` on the sign-off parasitics)
+   * - DR29
+     - Found by the cycle model after the plan (run 028), on the cut rule
+       of release 1.3 that release 1.4 keeps. With maximum frames on both
+       ports and port B 5 to 50 line cycles behind port A, or 13 to 43
+       ahead, the trigger wants both chains cut within a few cycles. The
+       spacing holds the second cut, its entry's next frame is in flight
+       when the spacing runs out, and the chain is cut only after that
+       frame ends. The model gives 98% of line rate with the testbench's
+       host and descriptors of up to 165 pages. One-frame sequences of
+       minimum frames can hold a wanted cut for as long as they arrive,
+       without loss of line rate.
+     - medium
+     - None in release 1.4, which changes no function. The Specification,
+       section 5.4, and the Interface, sections 3.5 and 3.7, give the
+       model's figures. A fix changes when cuts start and needs a bench
+       case at those phases, which the locked testbench does not have.
+     - Cycle model, ``make line-rate`` with ``--lag`` over 0 to 540 line
+       cycles (run 028).
+     - open: 98% to 100% in the model; the bench's cases give 100% (run
+       023, and the release run of 1.4)

@@ -411,8 +411,10 @@ start offset of the entry moves on by 64 bytes for each page cut. The cut
 pages go out in a segment descriptor (``last`` low), and ``D`` grows by their
 number. Cuts are made one at a time and the condition is tested again after
 each. A cut starts at least 64 core cycles after the previous one, so a
-segment that is wanted sooner waits up to 63 core cycles. A cut also waits
-while either port is inside a frame header or holds the end of a frame.
+segment that is wanted sooner waits up to 63 core cycles, and longer where
+its entry has a frame in flight by then, until that frame ends. A cut also
+waits while either port is inside a frame header or holds the end of a
+frame (section 3.7 gives both waits).
 
 Release 1.1 cut a segment when ``(F - R) + D < 33``. The two rules agree
 while no credit is withheld. With withheld credits the rule of release 1.1
@@ -455,54 +457,98 @@ The senders keep line rate only while the host reads and returns pages fast
 enough, because pages that the host holds back cannot back credits (section
 3.4). Both ports of maximum frames at line rate need 528 reads in the 611
 core cycles of one frame on each port, 86% of the read port. The line rate
-that the cycle model of the block gives for maximum frames on both ports, in
-sequences of 1 to 16 frames, is given below for three kinds of host service
-(run 015).
+that the cycle model of the block gives for both ports sending back to back,
+in sequences of 1 to 16 frames, is given below for three kinds of host
+service (run 028). Port B started 0 to 540 line cycles after port A, and
+each figure is the lowest over those phases.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Host service
-     - Release 1.1
-     - Releases 1.2 and 1.3
-   * - Every descriptor taken as soon as it is offered, one read every cycle,
-       each page returned once read
-     - 89% to 100%
+   * - Frames and host service
+     - Release 1.2
+     - Release 1.3
+   * - Minimum frames (no payload), any of the three kinds of host service
+       below
      - 100%
-   * - Every page of a descriptor read before the next descriptor is taken,
-       each page returned once read
-     - 83% to 87%
+     - 100%
+   * - Maximum frames, every descriptor taken as soon as it is offered, one
+       read every cycle, each page returned once read
+     - 100%
+     - 98% to 100%
+   * - Maximum frames, every page of a descriptor read before the next
+       descriptor is taken, each page returned once read
      - 86% to 87%
-   * - Every page of a descriptor read before the next descriptor is taken,
-       the pages returned once the whole descriptor is read
-     - 60% to 79%
+     - 84% to 87%
+   * - Maximum frames, every page of a descriptor read before the next
+       descriptor is taken, the pages returned once the whole descriptor is
+       read
      - 77% to 79%
+     - 70% to 79%
 
-The first kind is the host of the testbench, and with the trigger of
-releases 1.2 and 1.3 it holds line rate at 86% use of the read port. The
-figures are those of the cycle model of release 1.2, which does not model
-the spacing of cuts. With maximum frames the trigger wants about one cut per
-frame of each port, two in the 611 core cycles of a frame. The spacing of
-64 cycles delays none of them by more than 63 cycles, and the headers and
-frame ends, which take a few cycles of each frame, hold them little
-longer. A host that reads
-every page of a descriptor before it takes the next leaves the read port
-idle while the chain walk of the next descriptor runs, 3 core cycles a page
-beyond its first 8 pages, so it reaches at most 8 reads in 11 cycles. The
-host, not the trigger, then sets the line rate. A host that must keep up
-with long sequences on both ports should therefore take each descriptor as
-soon as it is offered, read a word every cycle and return each page as soon
-as it has read it.
+The first kind is the host of the testbench. With release 1.3 it keeps line
+rate with the ports in step and with frame ends more than about 55 line
+cycles apart. In between (port B 5 to 50 line cycles behind port A, or 13 to
+43 ahead of it, in the phases tried) the trigger wants both chains cut
+within a few cycles, and the spacing of 64 core cycles holds the second cut
+until the next frame of that port is in flight. That chain is cut only after
+one or more further frames, so its descriptors are longer and the releases
+fall behind. With port B 5 to 50 line cycles behind, the workload run of the
+testbench gives 99% in the model, against 100% with release 1.2 and the 100%
+that run 023 measured on the RTL.
+
+A host that reads every page of a descriptor before it takes the next
+leaves the read port idle while the chain walk of the next descriptor runs,
+3 core cycles a page beyond its first 8 pages, so it reaches at most 8 reads
+in 11 cycles. The host then sets the line rate, and the spacing of release
+1.3 takes up to 3 points more at the phases above. A host that must keep up with long sequences on both ports should therefore
+take each descriptor as soon as it is offered, read a word every cycle and
+return each page as soon as it has read it.
+
+Besides the spacing, a wanted cut waits while a header is open or an end
+word is held on either port (section 3.5). The hold of a cut counts the
+cycles of its wait in which no other descriptor was under way or pending
+and the spacing had run out, so that only the frames kept it back: open
+headers, held end words, frame ends and lookups in the slot, and the 2
+cycles after a frame end. For minimum frames an open chain of one maximum
+frame is left on port A, which the trigger wants cut while both ports send,
+with port B 0 to 14 line cycles behind port A. The RTL moves a port to its
+end state before it takes the end word, which the model adds only as an
+option. The next table gives the hold in core cycles in both forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Frames on both ports
+     - End word taken at once
+     - With the end state
+   * - Maximum frames, sequences of 1 to 16 frames
+     - 9
+     - 9
+   * - Minimum frames, sequences of 2 to 16 frames
+     - 6
+     - 24
+   * - Minimum frames, sequences of one frame
+     - 6
+     - no bound
+
+With the end state, one-frame sequences of minimum frames on both ports, port
+B 10 line cycles behind port A, hold the cut for as long as they arrive: in
+192 frames a port the cut never started, and the chain was delivered with its
+sequence's end. Headers and end words held it in 1,138 of those cycles, and
+the final descriptors of the one-frame sequences took the cycles between
+them. Minimum frames take no pages, so line rate is kept while the cut waits.
 
 A descriptor holds at most the committed chain of one entry. A segment is
 cut once the open chains hold more than 25 committed pages, and a maximum
 frame adds at most 33 pages, so a chain that is cut at the frame end that
-takes it past 25 pages holds at most 58 pages. A cut that is
-delayed until the entry's next frame has started waits for that frame's end,
-and the chain then holds that frame as well. This bound is derived from the
-rule and was not measured, since the cycle model does not record descriptor
-sizes.
+takes it past 25 pages holds at most 58 pages. A cut that is delayed until
+the entry's next frame has started waits for that frame's end, and the chain
+then holds that frame as well. In the cycle model the largest descriptor is
+66 pages with release 1.2 and 165 pages, five maximum frames, with release
+1.3 and the first kind of host.
 
 
 4  Descriptor stream

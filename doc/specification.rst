@@ -476,14 +476,27 @@ words of one port reach the head 18 to 20 core cycles apart, so a spacing of
 64, the power of two above three such frames and a 6-bit counter, lets a
 row write fall on at most one end word in three.
 
-The rule costs no line rate. With maximum frames on both ports the trigger
-wants about one cut per frame of each port, because each frame end cuts the
-longest chain (section 11.6). That is two cuts in the 611 core cycles
-(5.1 us) of a frame, against the nine that the spacing allows. A cut that
-the spacing holds back waits at most 63 cycles (0.53 us), and a cut held by
-an open header or an end word waits while those last, at most 7 cycles for
-a header and 5 for an end word of each port in a frame of 611 cycles. The
-workload and the long-sequence case give 100% of line rate (run 023).
+With maximum frames on both ports the trigger wants about one cut per frame
+of each port, because each frame end cuts the longest chain (section 11.6).
+That is two cuts in the 611 core cycles (5.1 us) of a frame, against the
+nine that the spacing allows. The workload and the long-sequence case of
+the testbench give 100% of line rate (run 023).
+
+The rule can still cost line rate where the two ports' frame ends fall
+close together. The cycle model of the rule (run 028) wants both chains cut
+within a few cycles when port B runs 5 to 50 line cycles behind port A, or
+13 to 43 ahead. The spacing holds the second cut, its entry's next frame is
+in flight by the time the spacing runs out, and the chain is cut only after
+that frame ends. With maximum frames and the testbench's host the model
+then gives 98% of line rate and descriptors of up to 165 pages, against
+100% and 66 pages with the trigger of release 1.2. Open headers and held
+end words hold a wanted cut for at most 9 core cycles with maximum frames
+and 6 with minimum frames in the model. With the end state that the RTL
+adds before an end word, minimum frames give 24, and one-frame sequences of
+minimum frames can hold the cut for as long as they arrive, which costs no
+line rate since such frames take no pages (Interface, section 3.7). These
+are model figures. The testbench has no case at those phases, and the
+finding stands open in the design review (DR29).
 
 5.5  Exchange table
 -------------------
@@ -649,8 +662,10 @@ kit's slow_1p08V_125C (setup and hold), typ_1p20V_25C and fast_1p32V_m40C
 
 The sign-off check holds clock pins to 150 ps of slew at the typical corner,
 besides the grade's 0.4 ns at the slow corner. A gate or buffer that drives
-8 flops gives about 165 ps, so a leaf clock gate drives at most 5 flops or
-one buffer, and no X1 buffer is used in a clock tree.
+8 flops gives about 165 ps, and no X1 buffer is used in a clock tree. The
+clock gate is an X1 cell, so from release 1.4 every gate drives one buffer
+that roots its gated tree. Driving three flops spread over the sequence
+unit, a gate gave 150.14 ps (run 031).
 
 The core clock has a designed trunk: a root buffer at the NE pin, a buffered
 trunk on Metal4 (vertical, in the east channel and between regions) and
@@ -661,7 +676,8 @@ all three clocks, is on Metal4 or Metal5 at double width and double spacing.
 Core clock insertion delay is at most 3.0 ns and skew at most 0.6 ns at the
 slow aged corner. Clock gates with test enable (``sg13g2_slgcp_1``, test
 enable on ``scan_en``) gate the exchange entries, FIFO rows, header and
-context registers and APB registers.
+context registers and APB registers, and from release 1.4 the idle register
+groups of section 16.3.
 
 Each data store macro's clock hangs on the branch of its channel's capture
 flops and arrives 0.2 to 0.3 ns before theirs, with skew and derate between
@@ -1438,7 +1454,7 @@ LVS and timing checks of both modes, is recorded with run 025.
 ------------
 
 This section is the record of release 1.2 (commit f65e87e), which is built
-from that commit. The present RTL is that of release 1.3 (section 15).
+from that commit. The present RTL is that of release 1.4 (section 16).
 
 Release 1.2 changed the segment trigger of section 5.4 and nothing else of
 the function. It was made as a functional ECO on the layout of release 1.1.
@@ -1522,9 +1538,10 @@ chip. Its RTL holds the changes below against release 1.2, and release
 
 The function at the ports is otherwise that of release 1.2. Segment
 descriptors can come later, by up to 63 core cycles for the spacing and
-while a header or a frame end is under way, and the line FIFO keeps two
-words of margin below its limit (section 11.1; Interface, sections 2.6 and
-3.5).
+while a header or a frame end is under way, and by a whole frame where the
+spacing runs out with the entry's next frame in flight (section 5.4). The
+line FIFO keeps two words of margin below its limit (section 11.1;
+Interface, sections 2.6 and 3.5).
 
 15.2  What stays
 ----------------
@@ -1603,3 +1620,403 @@ fails there and on the RTL of release 1.2, and passes on release 1.3. On
 release 1.3 the cases DR17 and DR22 build none of the meetings that they
 were written for, as the cut rule intends, so there they bound the stall
 and do not show that the meeting can occur.
+
+
+16  Release 1.4: register power
+===============================
+
+16.1  Change
+------------
+
+Release 1.4 lowers the register power of release 1.3 by clock gating, and
+changes no function. Ten groups of core registers that load in few cycles
+are placed behind clock gates, 1,628 registers behind 52 gates, and the
+layout plans a buffer tree for the core reset in place of the buffer chains
+that repair built. The block is implemented again from synthesis in new base
+layers for the slot of release 1.2, as release 1.3 was (section 15.2), so
+the outline, pins, pin order and macro places stay. The changes are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Clock gates
+     - Each gated group is clocked only in the cycles in which it can load
+       (section 16.3). Every new gate is the ``fcrx_clock_gate`` wrapper of
+       section 6.3 with ``scan_en`` as its test enable, so the shift mode
+       clocks every register as before. The buffer manager and the host
+       interface take ``scan_en`` as a new input for their gates.
+   * - Reset tree
+     - The core reset, and every other reset net that repair buffered in
+       chains in release 1.3, is given a planned buffer tree in the layout
+       (section 16.6).
+   * - Testbench and proofs
+     - Not changed. The workload run takes 8,664 core cycles in both
+       releases, so their power figures compare. ``make proof`` and ``make
+       proof-bad`` run with the scripts and cut lists of release 1.3
+       (section 16.4).
+
+The goal of the release is at most 33.0 mW on the workload at the typical
+corner, 12.8% below release 1.3. Section 16.5 derives about 29.0 mW.
+
+16.2  Power of release 1.3
+--------------------------
+
+The power of release 1.3 on the workload at the typical corner (run 027,
+75.3 us, 2,849 nJ) is split by group in the following table.
+
+=====================================  ==========
+Group                                  Power (mW)
+=====================================  ==========
+Registers (9,042 scan flip-flops)      22.45
+Clock network                          9.02
+Other logic                            3.71
+Macros (10 SRAMs)                      2.66
+Leakage                                0.02
+Total                                  37.83
+=====================================  ==========
+
+Registers draw three fifths of the power. A register that sees every core
+clock edge draws 2.9 to 5.3 uW whether it loads or not. One behind a closed
+gate draws about 0.04 to 1.4 uW, since its D pin still switches. In release
+1.3, 5,384 registers sit behind the 174 gates given below, and the other
+3,658 see every edge of their clock.
+
+=============================================================  =========  =====
+Groups gated in release 1.3                                    Registers  Gates
+=============================================================  =========  =====
+Exchange entry key, start and chain fields (``u_xchg``)        3,822      126
+Line FIFO rows (``u_port_a``, ``u_port_b``)                    1,216      32
+Header words W1 to W5 and context row (``u_seq``)              262        11
+APB configuration and slave groups (``u_apb``)                 84         5
+Total                                                          5,384      174
+=============================================================  =========  =====
+
+The register and clock network power of each unit is given in the
+following table. ``scripts/power_units.py`` made it from the per-instance
+power of run 027. A register belongs to the unit of its instance name. A
+clock network cell (buffer, inverter or clock gate) belongs to the unit
+that owns at least three quarters of the sinks below it, and otherwise to
+the trunk. The 210 spare flops have no clock (section 13.3) and are left
+out.
+
+===================================  =========  =========  ===========  ===========  =========
+Unit                                 Registers  Register   Per          Clock cells  Clock
+                                                power      register                  power
+                                                (mW)       (uW)                      (mW)
+===================================  =========  =========  ===========  ===========  =========
+``u_host``                           1,066      5.227      4.90         154          1.829
+``u_xchg``                           4,296      4.423      1.03         1,204        1.429
+``u_port_a``                         908        2.648      2.92         200          0.605
+``u_port_b``                         908        2.628      2.89         195          0.558
+``u_seq``                            702        2.439      3.47         119          0.526
+``u_store``                          323        1.723      5.33         42           0.433
+``u_dstore``                         260        1.204      4.63         80           1.480
+``u_bufmgr``                         244        1.069      4.38         30           0.285
+``u_apb``                            323        1.036      3.21         80           0.343
+Synchronizers and top level          12         0.052      4.33         0            0.000
+Trunk                                0          0.000                   99           1.531
+Total                                9,042      22.450     2.48         2,203        9.019
+===================================  =========  =========  ===========  ===========  =========
+
+The exchange match draws 1.03 uW a register because 3,822 of its 4,296
+registers are gated. The host interface has no gate in release 1.3 and
+draws 4.90 uW a register.
+
+16.3  Gated groups
+------------------
+
+The groups gated in release 1.4 are given in the following table. The load
+rate of a group is the share of core cycles in which its gate's enable is
+high in the workload run of the testbench (``make gate-rates``, run 029),
+and its power is that of release 1.3 (run 027).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 9 7 27 9 10 11
+
+   * - Group
+     - Registers
+     - Gates
+     - Enable (load condition)
+     - Load rate (%)
+     - 1.3 power (mW)
+     - Expected saving (mW)
+   * - Page ownership, ``pending`` and ``owned``, 8 pages a gate
+       (``u_host.u_owner``, ``g_group``)
+     - 512
+     - 32
+     - ``dsc_done``, or a claim or a return of a page of the group, the
+       return taken before its ownership check
+     - 4.03 (mean of the gates)
+     - 2.506
+     - 2.292
+   * - Descriptor request queue, one gate an entry
+       (``u_host.u_sender``, ``g_queue``)
+     - 246
+     - 2
+     - A push into the entry
+     - 1.83
+     - 1.169
+     - 1.120
+   * - Descriptor stream data register ``host_dsc_data``
+       (``u_host.u_sender``, ``u_data_gate``)
+     - 64
+     - 1
+     - ``load_ok`` in ``HEADER0``, ``HEADER1`` or ``PAGES``
+     - 29.23
+     - 0.322
+     - 0.221
+   * - Event counters (``u_apb.u_core``, ``g_counter``)
+     - 144
+     - 9
+     - A counter clear, or the counter's event
+     - 0.82
+     - 0.706
+     - 0.668
+   * - Register read data, core side (``u_apb.u_core``, ``u_read_gate``)
+     - 32
+     - 1
+     - ``read_load``
+     - 0.17
+     - 0.162
+     - 0.157
+   * - Exchange entry state: ``valid``, ``open``, ``in_flight``,
+       ``error``, ``timed_out``, ``final_wait``, ``age``
+       (``u_xchg``, ``u_state_gate``)
+     - 336
+     - 1
+     - ``lookup_valid``, ``end_valid``, ``final_issued``,
+       ``entry_free_valid`` or the idle tick
+     - 12.42
+     - 1.688
+     - 1.447
+   * - Descriptor request fields, every ``dsc_req_*`` but
+       ``dsc_req_valid`` and ``dsc_req_last`` (``u_seq``, ``u_dsc_gate``)
+     - 122
+     - 1
+     - ``d1_valid`` or ``d3_valid``
+     - 7.33
+     - 0.581
+     - 0.525
+   * - Context SRAM write data ``ctx_wdata`` (``u_seq``,
+       ``u_wdata_gate``)
+     - 64
+     - 1
+     - ``segment_write`` or ``end_any``
+     - 3.80
+     - 0.305
+     - 0.286
+   * - Frame first and last page and link registers, per port
+       (``u_bufmgr``, ``g_port``, ``u_grant_gate``)
+     - 64
+     - 2
+     - ``alloc_grant`` of the port
+     - 2.93
+     - 0.262
+     - 0.244
+   * - Splice registers, per port (``u_bufmgr``, ``g_port``,
+       ``u_end_gate``)
+     - 44
+     - 2
+     - The port's frame end
+     - 1.87
+     - 0.193
+     - 0.181
+   * - Total
+     - 1,628
+     - 52
+     -
+     -
+     - 7.895
+     - 7.14
+
+A gated register is taken to draw its release 1.3 power in the cycles in
+which its gate is enabled and about 0.1 uW in the others. The expected
+saving of a group of ``n`` registers with load rate ``r``, gates ``g`` and
+release 1.3 power ``P`` is therefore
+
+.. code-block:: text
+
+   P - n x (r x P / n + (1 - r) x 0.1 uW) - g x 2 uW
+
+where 2 uW is allowed for each gate. After gating, 5,384 + 1,628 = 7,012
+registers sit behind 226 gates, and 2,030 see every edge.
+
+Every gated register keeps its own load condition in its code as well as in
+its gate's enable. The function therefore does not rest on the gate, and a
+gate that passes every edge, as in the shift mode or in the proofs'
+stand-in, changes nothing. The enable is timed to the gate's clock, which
+arrives about 0.52 ns ahead of the clock of its registers. For that reason
+the page-ownership enable takes a page return before its ownership check
+(``return_valid``, not ``return_keep``), so that the check is not on the
+gate's path. The exchange entry state changes only on the five events of
+its enable, so one gate serves every entry.
+
+16.4  Groups left ungated
+-------------------------
+
+The core registers left on the free clock are given with their reasons in
+the following table. Powers are those of release 1.3 (run 027), and a dash
+marks a group whose figure is not separated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - Group
+     - Registers
+     - 1.3 power (mW)
+     - Reason
+   * - Line FIFO read side: output register ``read_word`` (38 a port)
+       and read pointers
+     - 76 and the pointers
+     - 0.513 and the pointers
+     - Read by the header-stall proof's FIFO-head assumptions and by the
+       read-side proof (Design review, finding DR25)
+   * - Sequence unit port state and per-port context: ``state``,
+       ``position``, ``page``, ``head``, ``words``, ``chain_pages``,
+       ``entry``, ``cut``, ``discard``, ``abort``, ``first_word``,
+       ``header_open``, ``end_last``, ``lookup_last``
+     - 124
+     - 0.588
+     - In the cone of the header-stall proof (DR25)
+   * - Header pipeline ``s1`` to ``s3`` and ``d1`` to ``d3``,
+       ``dsc_req_valid``, ``dsc_req_last``, ``cut_spacing``,
+       ``segment_guard``
+     - \-
+     - \-
+     - In the cone of the header-stall proof (DR25)
+   * - Data store capture registers (``u_dstore.capture``)
+     - 256
+     - 1.187
+     - Load every cycle. The macro clock lead of 0.2 to 0.3 ns is set
+       against their clock (section 6.3)
+   * - Host read data ``host_rd_data``
+     - 64
+     - 0.391
+     - Output register that loads every cycle. An enable would hold it
+       outside valid cycles, a change that the testbench does not check
+       (DR27)
+   * - Store read address ``store_read_addr`` and the host read stage
+       flags
+     - 11 and the flags
+     - 0.052 and the flags
+     - Load every cycle
+   * - Front-end decode ``input_data`` and ``value``
+     - 128 (64 a port)
+     - 0.816
+     - Load at line rate
+   * - Frame ``write_word``, ``held_value`` and CRC ``remainder``
+     - 204 (102 a port)
+     - 1.321
+     - Load at line rate
+   * - Store packers ``pair_data`` and ``low_data``, write register
+       ``store_write_data``, with their page and word registers
+     - 256 and the page and word registers
+     - 1.403 and the page and word registers
+     - Load at line rate
+   * - Buffer manager ready queue ``ready_page``
+     - 32
+     - 0.134
+     - Loaded every cycle
+   * - Exchange candidate tree ``group_length`` and ``group_index``
+     - 90
+     - 0.457
+     - Loaded every cycle by design, with no common idle condition
+   * - Idle tick counter ``tick_count``
+     - 24
+     - 0.121
+     - Counts every cycle
+   * - Sender assembly word ``assembly``, ``walk_page`` and
+       ``claim_page``
+     - 80
+     - 0.379
+     - Loaded in every idle cycle of the sender
+   * - Reset and clock-crossing synchronizers
+     - \-
+     - \-
+     - Never gated, as the crossings of section 6.2 require
+   * - Other groups of fewer than 8 registers
+     - \-
+     - \-
+     - Too small for a gate of their own
+
+The first three rows are the cone of influence of the header-stall proof's
+assertions and assumptions, computed with yosys on the proof's own model
+with its cut list applied. No register of that cone is gated, so ``make
+proof`` and ``make proof-bad`` pass with their scripts and cut lists
+unchanged. The proofs take the clock gate as a stand-in that passes its
+clock. The registers newly gated in the sequence unit (``ctx_wdata`` and
+the request fields) are outside the cone and are not in the cut list, and
+since they keep their load conditions they follow the RTL under the
+stand-in.
+
+16.5  Expected power
+--------------------
+
+The registers are expected to fall by the 7.14 mW of section 16.3, from
+22.45 to 15.31 mW.
+
+The clock network is expected to fall by the leaf share of the newly gated
+registers. In run 027 the free-running leaf buffers drew 4.435 mW for 3,658
+register clock pins, 1.21 uW a pin, and the share of the 1,628 registers
+gated in release 1.4 is 1.93 mW. Their leaves still switch in the cycles in
+which the gates are enabled, 6.2% of the cycles on average over the 1,628
+registers, which leaves at most about 1.8 mW. About 2 uW for each of the 52
+new gates leaves about 1.7 mW. The trunk, the leaf sizes and the macro
+branches are not changed (Design review, findings DR26 and DR28), so the
+clock network has no target of its own.
+
+The expected power is 37.83 - 7.14 - 1.7, about 29.0 mW, against the goal
+of at most 33.0 mW. It is given by group below, beside the sign-off figures
+of the layout of release 1.4 (run 031, on the workload of 8,664 core
+cycles at the typical corner).
+
+=====================  ===========  ==========  ==========
+Group                  Release 1.3  Expected    Release 1.4
+                       (run 027)    (mW)        (run 031)
+                       (mW)                     (mW)
+=====================  ===========  ==========  ==========
+Registers              22.45        15.31       15.11
+Clock network          9.02         about 7.3   7.48
+Other logic            3.71         3.71        3.64
+Macros                 2.66         2.66        2.66
+Leakage                0.02         0.02        0.02
+Total                  37.83        about 29.0  28.89
+=====================  ===========  ==========  ==========
+
+The registers fall by 7.34 mW, a little more than expected, and the clock
+network by 1.54 mW, against about 1.7 mW expected. Every gate now drives
+one buffer that roots its gated tree (section 6.3), so each of the 226
+gates adds a root buffer whose power counts in the clock network only
+while its gate is open.
+
+16.6  Reset tree
+----------------
+
+In release 1.3 placement and repair buffered the core reset in chains of
+up to 14 buffers after placement and 19 in the final layout, and the line
+and APB resets in chains of up to 6 and 4. In release 1.4 placement builds
+a tree for each reset ahead of repair (run 030). The pins of a reset are
+split by recursive bisection of their places into groups of at most 8, the
+library's fanout limit, each group gets a buffer, and the levels repeat up
+to one buffer beside the synchronizer's output gate. Every pin of a reset is
+at the same depth, and repair leaves the trees alone. The trees of the
+layout of run 031 are given in the following table, with the depth counted
+in buffers from the synchronizer's gate to each pin.
+
+=====================  =====  =====  =======  =====================
+Reset                  Pins   Depth  Buffers  Longest leaf wire (um)
+=====================  =====  =====  =======  =====================
+``core_rst_sync_n``    1,289  4      197      399
+``line_rst_sync_n``    97     3      17       164
+``apb_rst_sync_n``     103    3      16       67
+=====================  =====  =====  =======  =====================
+
+Over every reset, sign-off gave in run 031 a recovery slack of 4.876 ns at
+the slow corner and a removal slack of 1.059 ns at the slow corner and
+0.391 ns at the fast corner, against 2.62 and 0.26 ns in release 1.3.

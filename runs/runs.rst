@@ -268,3 +268,39 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - SIGNOFF PASS (30 checks), lock compared, frozen slot 0 changes; ``--release`` SIGNOFF PASS (31); 49,169 cells, 57%
+   * - 028
+     - 904085f
+     - line-rate cycle model with the cut rule of release 1.3, ports swept over 0 to 540 line cycles of phase
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - model: 98% to 100% of line rate with maximum frames and the bench's host (100% with the 1.2 trigger); descriptors up to 165 pages; cut hold 9 cycles (maximum frames), 6 to 24 or no bound (minimum frames)
+   * - 029
+     - 43cbac1
+     - clock gating of release 1.4, first layouts to the final step
+     - +0.310
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 1,628 registers behind 52 new gates; 31,613 logic cells; 29.03 mW on the workload against 37.83 mW; mutants 28 of 30, 20 of 20
+   * - 030
+     - b7ac497
+     - planned reset buffer trees, on the 1.3 netlist to the final step
+     - +0.420
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - core reset 4 levels for all 1,289 pins, against chains of up to 19; removal at fast +0.409 ns against +0.262 ns
+   * - 031
+     - 38dae4f
+     - whole sign-off runs of release 1.4 in the working tree (three attempts)
+     - +0.392
+     - 0.000
+     - +0.035
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks) on the third attempt, after clock slew 150.14 ps on the second; 28.89 mW; 49,210 cells, 57.3%
