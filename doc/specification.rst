@@ -1377,26 +1377,27 @@ Spares count in the utilization, and the layout picture draws them.
 13.5  Spares of the layout
 --------------------------
 
-The layout of release 1.3 holds the spares given in the following table
-(spare check of the final layout, run 027).
+The layouts of releases 1.3 and 1.4 hold the spares given in the following
+table (spare check of the final layout, runs 027 and 034).
 
-==========================================  ==============================
-Item                                        Value
-==========================================  ==============================
-Clusters                                    42 (27 on the grid, 4 at the
-                                            units, 11 for far registers)
-Spare cells                                 714, 2.27% of 31,506 logic
-                                            cells
-Tie cells                                   252, at most 8 inputs each
-Largest register distance to a cluster      295.8 um over 9,042 registers
-                                            (bound 320 um)
-==========================================  ==============================
+==========================================  ==============================  ==============================
+Item                                        Release 1.3                     Release 1.4
+==========================================  ==============================  ==============================
+Clusters                                    42 (27 on the grid, 4 at the    42 (27 on the grid, 4 at the
+                                            units, 11 for far registers)    units, 11 for far registers)
+Spare cells                                 714, 2.27% of 31,506 logic      714, 2.26% of 31,613 logic
+                                            cells                           cells
+Tie cells                                   252, at most 8 inputs each      252, at most 8 inputs each
+Largest register distance to a cluster      295.8 um over 9,042 registers   310.3 um over 9,042 registers
+                                            (bound 320 um)                  (bound 320 um)
+==========================================  ==============================  ==============================
 
 The layouts of releases 1.1 and 1.2 held 39 clusters of the earlier mix,
 702 spares in all, with a largest register distance of 315.1 um (run 011),
 since the ECO of release 1.2 used none (section 14.3). The clusters near
-each unit of release 1.3, and the largest change that metal alone can take
-there, are given in the Integration notes, section 13.
+each unit, and the largest change that metal alone can take there, are
+given in the Integration notes, sections 13 (release 1.3) and 14 (release
+1.4).
 
 ``make handoff`` writes the list of every spare and tie cell with its cell,
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make

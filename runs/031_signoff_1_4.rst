@@ -2,9 +2,9 @@
 ..  031_signoff_1_4.rst : whole sign-off runs of release 1.4
 .. ----------------------------------------------------------------------------
 
-=========================================
+============================================
 Run 031: whole sign-off runs of release 1.4
-=========================================
+============================================
 
 ``make signoff`` was run three times in the build folder of the working
 tree, each from the layout that the flow of its commit gave, with the

@@ -304,3 +304,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - SIGNOFF PASS (30 checks) on the third attempt, after clock slew 150.14 ps on the second; 28.89 mW; 49,210 cells, 57.3%
+   * - 032
+     - 38dae4f
+     - metal-only ECO trial on the 1.4 layout: one spare buffer into a data net
+     - +0.392
+     - 0.000
+     - +0.035
+     - 0
+     - 0
+     - 0 cells changed, 3 nets routed again, 0 wiring faults; 13 sign-off checks pass
