@@ -313,3 +313,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 0 cells changed, 3 nets routed again, 0 wiring faults; 13 sign-off checks pass
+   * - 034
+     - b791c4f
+     - release run of 1.4: ``make signoff`` and ``--release`` on a clean clone
+     - +0.392
+     - 0.000
+     - +0.035
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks), lock with the testbench compared, frozen slot 0 changes; ``--release`` SIGNOFF PASS (31); 28.89 mW; 49,210 cells, 57.3%
