@@ -429,3 +429,6 @@ dict for {name tree} $reset_trees {
     }
   }
 }
+
+# Supply pins of the new buffers
+global_connect
