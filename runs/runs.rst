@@ -313,8 +313,17 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 0 cells changed, 3 nets routed again, 0 wiring faults; 13 sign-off checks pass
+   * - 033
+     - 38dae4f
+     - the kit's extra DRC rules on tiles of the 1.4 GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 35 tiles, latch-up rules included, 0 markers in cores; 4,524 s with 3 tiles at a time
    * - 034
-     - b791c4f
+     - cf3d16e
      - release run of 1.4: ``make signoff`` and ``--release`` on a clean clone
      - +0.392
      - 0.000
