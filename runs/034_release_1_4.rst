@@ -6,7 +6,7 @@
 Run 034: release run of release 1.4
 =====================================
 
-Release 1.4 is commit b791c4f. The commit was cloned beside the project
+Release 1.4 is commit cf3d16e. The commit was cloned beside the project
 checkout, so that the sign-off command compared the lock, which now holds
 the testbench, with an empty build folder of its own, and built as a new
 user would:
@@ -17,10 +17,24 @@ user would:
    make signoff
    signoff run signoff/fcrx.toml --release -j 8 --out build/signoff/release
 
-``make signoff`` took 18 min 59 s on 8 cores and ended with exit status 0.
-It built the slot start (the floorplan of commit f65e87e in a worktree),
-the block from synthesis to GDS and its hand-off views, ran the own checks
-and then the whole sign-off run with ``--record``.
+The run was made twice. The first, on commit b791c4f, gave SIGNOFF PASS
+with ``make signoff`` (18 min 59 s) and with ``--release`` (13 min 7 s).
+CI on the following commits then failed the check of the placed design:
+
+.. code-block:: text
+
+   FAIL  every supply pin on its supply net (460 open)
+
+The 230 buffers of the reset trees were created after the grid's global
+connection and joined the supplies only at routing. Commit cf3d16e connects
+them at placement; the final DEF that the flow then builds is the same
+file (sha256 05a107ab...). The run was repeated on cf3d16e: ``make
+signoff`` took 17 min 27 s on 8 cores and ended with exit status 0, and
+``--record`` left ``runs/signoff.csv`` as the first run had written it.
+``make signoff`` built the slot start (the floorplan of commit f65e87e in a
+worktree), the block from synthesis to GDS and its hand-off views, ran the
+own checks and then the whole sign-off run with ``--record``. The figures
+below are those of the second run, equal to the first's.
 
 1  Layout
 =========
@@ -99,7 +113,7 @@ as 0.0687 ns at ``A_DIN[2]`` of bank 2, half 1, and 0.1102 ns at
 ``A_ADDR[4]`` of bank 1, half 0 (DR28).
 
 The sign-off command with ``--release`` on the same build, with the
-record that ``--record`` had just written, took 13 min 7 s:
+record that ``--record`` had just written, took 15 min 11 s:
 
 .. code-block:: text
 
