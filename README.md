@@ -12,17 +12,16 @@ limits, double-width and double-spaced clock trunks), with a 119.5 MHz core
 clock, a 106.25 MHz line clock, a 50 MHz APB clock, about 31,000 logic
 cells, ten SRAM macros and spare cells for fixes in metal alone.
 
-Release 1.3 is the function of release 1.2 laid out again from synthesis
-for the same slot on the chip: the header-stall fix and a new rule for
-segment cuts are in the RTL, so that a header waits at most one core cycle
-for the context SRAM and the line FIFO keeps two words of margin under
-every traffic pattern that the Interface allows (Specification, sections
-3, 5.4, 11.1 and 15).
+Release 1.4 is the function of release 1.3 drawing less power: 1,628 idle
+registers run on 52 new gated clocks, and the resets reach their registers
+through planned buffer trees, laid out again from synthesis for the same
+slot on the chip (Specification, section 16). On the workload the block
+draws 28.89 mW against 37.83 mW for release 1.3, 23.6% less.
 
-![Routed layout of fcrx, release 1.3](doc/fcrx_layout.png)
+![Routed layout of fcrx, release 1.4](doc/fcrx_layout.png)
 
-The picture shows the routed block of release 1.3 (the final DEF of
-release run 027, drawn by `make picture`): the placed cells coloured by
+The picture shows the routed block of release 1.4 (the final DEF of
+release run 034, drawn by `make picture`): the placed cells coloured by
 unit (synthesized gates take the unit of the named cells on their nets;
 clock, fill and unassigned cells are grey), the 42 spare-cell clusters in
 green, the ten SRAM macros in dark grey in the places of release 1.2, and
@@ -33,134 +32,170 @@ and the host interface on the east.
 
 ## Targets and results
 
-The table gives each target of the specification for release 1.2 against
-its release run, run 020 (`make signoff` and `--release` on a clean clone
-of commit f65e87e), and for release 1.3 against its release run, run 027
-(`make signoff` and `--release` on a clean clone of commit 398e3bd, laid
+The table gives each target of the specification for release 1.3 against
+its release run, run 027 (`make signoff` and `--release` on a clean clone
+of commit 398e3bd), and for release 1.4 against its release run, run 034
+(`make signoff` and `--release` on a clean clone of commit cf3d16e, laid
 beside the project checkout with a build folder of its own, so that the
-lock was compared). A figure from another run names it. Runs are described
-in [runs/](runs/runs.rst).
+lock, which holds the testbench, was compared). A figure from another run
+names it. Runs are described in [runs/](runs/runs.rst).
 
-| Target | Limit | 1.2 (run 020, f65e87e) | 1.3 (run 027, 398e3bd) |
+| Target | Limit | 1.3 (run 027, 398e3bd) | 1.4 (run 034, cf3d16e) |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 | 31,427 in the patched netlist; the layout is 1.1's with 61 cells added | 31,506 |
-| Spare cells | about 2% of logic cells, every register within the stated distance | 702 in 39 clusters of 18 (2.23%), 0 used; farthest register 315.1 um, bound 320 um | 714 in 42 clusters of 17 (2.27%), 5 flops and 6 XOR or XNOR a cluster, 4 clusters at the buffer manager and sequence unit; farthest register 295.8 um |
-| Placed cells, utilization | none | 49,107, 56.7% | 49,169, 57% |
-| Outline, pins | exactly 1.5:1, 52%, die at most 4,098,420 um2; the slot of 1.2 | die 2,479.440 x 1,652.960 um (4,098,415 um2) | the same; ports, pin shapes, pin order and outline frozen against the 1.2 floorplan, 0 changes |
-| Setup slack, routed, slow aged, both modes | >= 0 | +0.412 ns | +0.400 ns |
-| Setup slack of the arbitration and the trigger, slow aged | >= 0 | trigger +1.474 ns (sign-off) | trigger +2.131 ns, slot address +1.976 ns, cut rule +2.959 ns and more (flow timing, run 024); block's worst path +0.413 ns (data store read) |
-| Hold slack, routed, fast and slow | >= 0 | +0.050 ns (fast), +0.239 ns (slow) | +0.040 ns (fast), +0.214 ns (slow) |
-| core_clk insertion delay | 3.0 ns | 2.323 ns | 2.326 ns |
-| core_clk skew | 0.6 ns | 0.405 ns (own script), 0.222 ns (sign-off) | 0.418 ns (own script), 0.243 ns (sign-off) |
-| Data-store clock lead on capture flops | 0.2 to 0.3 ns | 0.252 to 0.265 ns | 0.240 to 0.248 ns |
-| Clock-pin slew, typical | 150 ps | 144 ps | 124 ps |
-| Transition, slow corner | 0.8 ns data, 0.4 ns clock | met (electrical 19 of 19) | met (electrical 19 of 19), worst 0.671 ns |
-| Static IR drop | 2% per rail | 0.092% | 0.082% (VDD), 0.080% (VSS) |
-| Clock trunks on Metal4/Metal5 at double width | every segment | 8,821 segments, met | 8,121 segments in 807 nets, met (pin access aside) |
-| Trunk spacing to other nets | 0.48 um over runs over 1 um, 0.42 um below | met; smallest over long runs 0.560 um (Metal4), 0.540 um (Metal5) | met; the same smallest spacings |
+| Power on the workload, typical | 33.0 mW (goal of 1.4), on the 8,664-cycle workload | 37.83 mW (workload 75.3 us, 2,849 nJ) | 28.89 mW (75.3 us, 2,175 nJ), `bench_cycles` 8,664 |
+| Logic cells (buffers and ties aside) | about 31,000 | 31,506 | 31,613 |
+| Spare cells | about 2% of logic cells, every register within the stated distance | 714 in 42 clusters of 17 (2.27%); farthest register 295.8 um, bound 320 um | 714 in 42 clusters of 17 (2.26%); farthest register 310.3 um |
+| Placed cells, utilization | none | 49,169, 57% | 49,210, 57.3% |
+| Outline, pins | exactly 1.5:1, 52%, die at most 4,098,420 um2; the slot of 1.2 | die 2,479.440 x 1,652.960 um; ports, pin shapes, pin order and outline frozen against the 1.2 floorplan, 0 changes | the same, 0 changes |
+| Setup slack, routed, slow aged, both modes | >= 0 | +0.400 ns | +0.392 ns (data store read) |
+| Hold slack, routed, fast and slow | >= 0 | +0.040 ns (fast), +0.214 ns (slow) | +0.035 ns (fast, a scan path), +0.271 ns (slow) |
+| Write-port hold at the fast corner, by pin | >= 0 | +0.040 ns at bank 2 `A_DIN[22]` | +0.069 ns at bank 2 half 1 `A_DIN[2]`; `A_ADDR` +0.110 ns at bank 1 half 0 `A_ADDR[4]` (`make write-port-hold`) |
+| Reset recovery and removal | >= 0 at both corners | recovery +2.62 ns, removal +0.26 ns | recovery +4.876 ns (slow), removal +1.059 ns (slow), +0.391 ns (fast); core reset 4 buffers deep to all 1,289 pins |
+| core_clk insertion delay | 3.0 ns | 2.326 ns | 2.410 ns |
+| core_clk skew | 0.6 ns | 0.418 ns (own script), 0.243 ns (sign-off) | 0.463 ns (own script), 0.265 ns (sign-off) |
+| Data-store clock lead on capture flops | 0.2 to 0.3 ns | 0.240 to 0.248 ns | 0.236 to 0.241 ns |
+| Clock-pin slew, typical | 150 ps | 124 ps | 95 ps |
+| Transition, slow corner | 0.8 ns data, 0.4 ns clock | met (electrical 19 of 19), worst 0.671 ns | met (electrical 19 of 19), worst 0.685 ns |
+| Static IR drop | 2% per rail | 0.082% (VDD), 0.080% (VSS) | 0.089% (VDD), 0.076% (VSS) |
+| Clock trunks on Metal4/Metal5 at double width | every segment | 8,121 segments in 807 nets, met | 9,452 segments in 983 nets, met (pin access aside) |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| DRC, the kit's extra rules | clean | not passed in the sign-off command's run (latch-up unfinished, run 012); 0 markers in tiles, latch-up included (run 026) | left out by the sign-off command at this size; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 026) |
-| Header stall for the context SRAM | 4 core cycles, proven | 6 measured, 7 by analysis (runs 016, 020) | 1 measured (run 023), bound of 1 proven by k-induction (run 022) |
-| Line FIFO, worst write-side count at a commit | at least 1 word of margin below 14 | 14 in the DR20 case on the 1.2 RTL, with 2 cut-offs (run 023) | 12 by analysis (Specification, section 11.1); 10 at most in any run, 8 in the DR20 case (run 023) |
-| Front-end cut-offs under compliant traffic | none | 2 in the DR20 case (run 023) | 0 in every run (run 023, run 027) |
-| Wait for a free page | at most 1 core cycle | 1 cycle | 1 cycle |
-| Line rate, workload run | 100% | 100% | 100% |
-| Line rate, sequences of 8 maximum frames on both ports | 100% (goal) | 100% | 100% (6, 8 and 16 frames) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Power on the workload, typical | none | 38.44 mW, clock 9.18 mW (workload 72.6 us, 2,790 nJ) | 37.83 mW, clock 9.02 mW (workload 75.3 us, 2,849 nJ) |
-| Own checks (scan shift, four-state, floorplan and abstract, clock, trunks, spares, bench with probes, proof) | pass | pass but the bench with probes (header stall), listed | pass |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` 31 | SIGNOFF PASS (30 checks, lock compared, frozen slot); SIGNOFF PASS with `--release` (31 checks, record compared) |
+| DRC, the kit's extra rules | clean | 0 markers in 35 tiles, latch-up included (run 026) | left out by the sign-off command at this size; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 033) |
+| Header stall for the context SRAM | 1 core cycle, proven | 1 measured, bound of 1 proven (run 022) | 1, proof unchanged and passing |
+| Line FIFO, worst write-side count at a commit | at least 1 word of margin below 14 | 12 by analysis; 10 at most in any run | the same; 0 front-end cut-offs in every run |
+| Line rate, workload and long sequences | 100% | 100% (6, 8 and 16 frames) | 100% in the bench; the cycle model gives 98% to 100% with maximum frames at some port phases (DR29) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | 99.9% lines, 98.0% branches |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, testbench locked |
+| Own checks (scan shift, four-state, floorplan and abstract, clock, trunks, spares, bench with probes, proof) | pass | pass | pass |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` 31 | SIGNOFF PASS (30 checks, lock with the testbench compared, frozen slot); SIGNOFF PASS with `--release` (31 checks, record compared) |
+
+## Power
+
+The power of the workload at the typical corner is given by group below,
+with the figures that the Specification, section 16.5, expected.
+
+| Group (mW) | 1.3 (run 027) | Expected | 1.4 (run 034) |
+|---|---|---|---|
+| Registers (9,042 scan flip-flops) | 22.45 | 15.31 | 15.11 |
+| Clock network | 9.02 | about 7.3 | 7.48 |
+| Other logic | 3.71 | 3.71 | 3.64 |
+| Macros | 2.66 | 2.66 | 2.66 |
+| Leakage | 0.02 | 0.02 | 0.02 |
+| Total | 37.83 | about 29.0 | 28.89 |
+
+Register and clock network power by unit (`scripts/power_units.py` on the
+per-instance power of each release run), in mW:
+
+| Unit | Registers 1.3 | Registers 1.4 | Expected 1.4 | Clock 1.3 | Clock 1.4 |
+|---|---|---|---|---|---|
+| `u_host` | 5.227 | 1.481 | 1.594 | 1.829 | 1.268 |
+| `u_xchg` | 4.423 | 2.960 | 2.976 | 1.429 | 1.084 |
+| `u_port_a` | 2.648 | 2.640 | 2.648 | 0.605 | 0.524 |
+| `u_port_b` | 2.628 | 2.646 | 2.628 | 0.558 | 0.559 |
+| `u_seq` | 2.439 | 1.621 | 1.628 | 0.526 | 0.618 |
+| `u_store` | 1.723 | 1.695 | 1.723 | 0.433 | 0.549 |
+| `u_dstore` | 1.204 | 1.204 | 1.204 | 1.480 | 1.497 |
+| `u_bufmgr` | 1.069 | 0.634 | 0.644 | 0.285 | 0.149 |
+| `u_apb` | 1.036 | 0.176 | 0.211 | 0.343 | 0.147 |
+| Trunk | | | | 1.531 | 1.089 |
 
 ## Status
 
-Release 1.3 is commit 398e3bd. Its RTL holds the segment trigger of release
-1.2, the header-stall fix (a descriptor read starts only in a cycle in
-which no header waits, behind the header reads), and a rule for cuts: a
-cut starts only while no header is open and no end word is held on either
-port, and at least 64 core cycles after the previous cut (review table,
-DR20). With the fix alone a header could wait 4 cycles behind a cut, and
-the line FIFO then kept no word of margin (run 021). The block was laid out
-again from synthesis with the flow of release 1.1, its pins taken from the
-1.2 floorplan, which `make slot-start` builds from commit f65e87e, and with
-a revised spare mix (DR24). Release 1.2 stays buildable from its commit;
-its patches and ECO targets are not in this tree.
+Release 1.4 is commit cf3d16e. Its RTL gates ten groups of registers that
+share a load condition and are idle most of the time, with the
+test-enabled clock gate of release 1.3: the host's page-ownership bits in
+groups of eight pages by their claim and return decode, the descriptor
+queue and stream data register, the event counters and core-side read
+data, the exchange entry state, the descriptor request fields, the context
+write data and the buffer manager's page and splice registers. Each
+register keeps its load condition in its own code, and no register that the
+header-stall proof reads is gated (DR25). Placement builds a tree of equal
+depth for each reset, every clock gate drives a buffer that roots its tree,
+and the ECO stage sizes two delay stages for the macro clock lead and routes
+again trunks that the router took below Metal4. The testbench is that of
+release 1.3, held by the lock. Release 1.3 stays buildable from its commit.
 
 Open, unchecked or weak, as the run records show them:
-- the sign-off command leaves the kit's extra DRC rules out of a release
-  of over 10,000 cells, and its flat run never finished the latch-up rules
-  (runs 008 and 012); the project's `make drc-extra` stands in: it runs the
-  kit's own runner on 35 overlapping tiles of the GDS and gave 0 markers,
-  LU.c and LU.c1 included (run 026); a rule that needs more than 40 um of
-  the layout at once would not be seen, and none of the block's layers has
-  one;
+- the cycle model of the cut rule (run 028) gives 98% to 100% of line rate
+  with maximum frames on both ports when their frame ends fall 5 to 50
+  line cycles apart, and descriptors of up to 165 pages, and one-frame
+  sequences of minimum frames can hold a wanted cut for as long as they
+  arrive; these are model figures, the bench has no case at those phases
+  and its lock allows none, and release 1.4 changes no function (DR29);
+- the sign-off command leaves the kit's extra DRC rules out at this size;
+  the project's `make drc-extra` stands in, on 35 overlapping tiles of the
+  GDS, and gave 0 markers on the 1.4 GDS, latch-up included (run 033); a rule that needs more than 40 um of the layout at
+  once would not be seen, and none of the block's layers has one;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
 - the line FIFO budget of 12 words rests on a derivation by hand and a
-  cycle model outside the project; the bench reaches 10; later losses of
-  the write port within a long frame are bounded only by the arbiter's
-  turns (Specification, section 11.1);
-- the proof covers the sequence unit only; the FIFO-head assumptions are
-  assertions, three proven on the FIFO and two run in every bench run; the
-  proof does not depend on the end-word term of the cut rule, the 64-cycle
-  spacing or the descriptor rule, which only the bench and the derivation
-  check (run 022);
-- on release 1.3 the DR17 and DR22 cases cannot build the sequences the
-  review named, by design, so they bound the stall but do not show that
-  those sequences can occur (run 023);
-- how long open headers and end words can hold a wanted cut with short
-  frames on both ports is not analysed; the line-rate figures of the
-  Interface come from the release 1.2 cycle model, which has neither the
-  spacing nor the hold;
-- the line rate of long sequences rests on the host (run 015; Integration
+  cycle model outside the project; the bench reaches 10 (Specification,
+  section 11.1);
+- the proof covers the sequence unit only, and does not depend on the
+  end-word term of the cut rule, the 64-cycle spacing or the descriptor
+  rule (run 022);
+- the DR17 and DR22 cases bound the stall but cannot build the sequences
+  the review named (run 023);
+- the line rate of long sequences rests on the host (run 028; Integration
   notes, section 11);
 - the trunk report counts as pin access the wire off the trunk layers that
-  joins a piece near a pin within 4 um, since two small leaf buffers took
-  their via stack 1.9 um from the pin (run 024); no bad case exercises that
-  chain alone; the trunk spacing is measured by the project's report only;
-- the final layout has two rings of Metal1 wire that the router keeps
-  closed by touching metal; the sign-off routing check passes them, and the
-  metal-only stage holds a change to adding none (run 025);
-- two mutants survive within the bars, as in releases 1.1 and 1.2
-  (run 023);
+  joins a piece near a pin within 4 um (run 024), and the ECO stage's
+  search for lowered trunks uses the same 4 um; no bad case exercises
+  either alone, and the trunk spacing is measured by the project's report
+  only;
+- power is that of a run without cell delays, so glitch power is left out,
+  as the sign-off command notes; the clock network fell by 1.54 mW against
+  about 1.7 mW expected (run 031);
+- the reset trees are kept from repair, so no later step would mend a slew
+  on them; their sizes rest on placement estimates, and their 400 um span
+  was set on one netlist (run 030);
+- coverage fell to 99.9% of lines and 98.0% of branches with the new
+  gated code, above the bars; the two mutants that survive are those of
+  release 1.3 (run 031);
 - 6 of 30,148 compare points of the sign-off command's RTL check (the
   free-entry count of the exchange table) rest on 20,000 random cycles
-  rather than a proof (run 027).
+  rather than a proof (run 034);
+- the flow times with graded copies of the kit's cell library, a later
+  revision than the platform's library that the sign-off command reads;
+  the flow read the write port's fast hold about 0.03 ns shorter
+  (`scripts/write_port_hold.tcl` reads the views that sign-off reads).
 
 ## Releases
 
-| Figure | 1.2 | 1.3 |
+| Figure | 1.3 | 1.4 |
 |---|---|---|
-| Commit, release run | f65e87e, run 020 | 398e3bd, run 027 |
-| Change | segment trigger against all six credits, all-layer ECO on the 1.1 layout | header-stall fix and cut rule in new base layers, the same slot |
-| Header stall | 6 measured, 7 by analysis | 1 measured, 1 proven |
-| Worst line FIFO count, margin | 14 by analysis, no margin | 12 by analysis, 2 words |
-| Front-end cut-offs (DR20 case) | 2 | 0 |
-| Line rate, workload and long sequences | 100%, 100% | 100%, 100% |
-| Setup, hold (fast, slow) | +0.412 ns; +0.050, +0.239 ns | +0.400 ns; +0.040, +0.214 ns |
-| Insertion delay, skew (own script, sign-off) | 2.323 ns; 0.405, 0.222 ns | 2.326 ns; 0.418, 0.243 ns |
-| Power, typical (clock) | 38.44 mW (9.18 mW) | 37.83 mW (9.02 mW) |
-| Spares | 702 in 39 clusters, 315.1 um | 714 in 42 clusters, 295.8 um |
-| DRC, extra rules and latch-up | not run on the 1.2 GDS by the sign-off command; 0 markers in tiles (run 026) | 0 markers in tiles (run 026) |
+| Commit, release run | 398e3bd, run 027 | cf3d16e, run 034 |
+| Change | header-stall fix and cut rule in new base layers, the same slot | clock gating of idle registers and planned reset trees in new base layers, the same slot, the testbench locked |
+| Power, typical (registers, clock) | 37.83 mW (22.45, 9.02 mW) | 28.89 mW (15.11, 7.48 mW) |
+| Header stall | 1 measured, 1 proven | the same, proof unchanged |
+| Worst line FIFO count, margin | 12 by analysis, 2 words | the same |
+| Line rate, workload and long sequences | 100%, 100% | 100%, 100% in the bench; 98% to 100% in the cycle model (DR29) |
+| Setup, hold (fast, slow) | +0.400 ns; +0.040, +0.214 ns | +0.392 ns; +0.035, +0.271 ns |
+| Insertion delay, skew (own script, sign-off) | 2.326 ns; 0.418, 0.243 ns | 2.410 ns; 0.463, 0.265 ns |
+| Spares | 714 in 42 clusters, 295.8 um | 714 in 42 clusters, 310.3 um |
+| DRC, extra rules and latch-up | 0 markers in tiles (run 026) | 0 markers in tiles (run 033) |
 | Sign-off | SIGNOFF PASS, 30 checks; `--release` 31 | SIGNOFF PASS, 30 checks; `--release` 31 |
-| Open | header stall 6 cycles; extra DRC closed later in tiles (run 026) | see Status |
+| Open | see the README of 398e3bd | see Status |
 
-Release 1.3 is commit 398e3bd. Its release run, run 027, cloned the commit
+Release 1.4 is commit cf3d16e. Its release run, run 034, cloned the commit
 beside the project checkout with an empty build folder and ran `make
-signoff` on 8 cores in 28 min 44 s: the slot start from commit f65e87e, the
+signoff` on 8 cores in 17 min 27 s: the slot start from commit f65e87e, the
 block from synthesis to GDS, its hand-off views, the own checks and the
 whole sign-off run, which renewed `runs/signoff.csv` (SIGNOFF PASS, 30
-checks). The sign-off command was then run with `--release` (SIGNOFF PASS,
-31 checks with the record compared, 20 min 11 s). `make handoff` writes
-into `build/handoff/` the GDS, the LEF abstract, the Liberty views at the
-slow (derated), typical and fast corners, the netlist, SPEF, the SDC of
-both modes, the grade file and script, the trunk report and the list of
-spare cells. The [integration notes](doc/integration.rst) say how to use
-them, and section 13 what release 1.3 changes for the chip.
+checks). The sign-off command was then run with `--release` (SIGNOFF PASS, 31
+checks with the record compared, 15 min 11 s). A first release run on
+commit b791c4f had given the same verdicts on the same final DEF; CI then
+found the reset trees' supply pins open in the placed design, which
+cf3d16e connects there, with no change of the final layout. The final DEF is the same file as that of the
+working tree's run 031. `make handoff` writes into `build/handoff/` the
+GDS, the LEF abstract, the Liberty views at the slow (derated), typical and
+fast corners, the netlist, SPEF, the SDC of both modes, the grade file and
+script, the trunk report and the list of spare cells. The [integration
+notes](doc/integration.rst) say how to use them, and section 14 what
+release 1.4 changes for the chip.
 
-Release 1.2 is commit f65e87e (run 020), release 1.1 commit 7381d3a (run
-014) and release 1.0 commit a772c93 (run 007); each stays buildable from
-its commit.
+Release 1.3 is commit 398e3bd (run 027), release 1.2 commit f65e87e (run
+020), release 1.1 commit 7381d3a (run 014) and release 1.0 commit a772c93
+(run 007); each stays buildable from its commit.
 
 ## Building and checking
 
@@ -184,7 +219,9 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make picture` | the layout picture of this page |
 | `make drc-extra`, `drc-extra-bad` | the kit's extra DRC rules on tiles of the GDS (about 1.5 h on 4 cores, not in CI), and the same refusing a latch-up fault |
 | `make model` | the protocol models (not in CI) |
-| `make line-rate` | the line-rate cycle model with both triggers and both host patterns (not in CI) |
+| `make line-rate` | the line-rate cycle model with the triggers of releases 1.1 to 1.3 and the host patterns (not in CI) |
+| `make gate-rates` | each clock gate's share of enabled cycles in the workload run, with its registers |
+| `make write-port-hold` | the data-store write port's fast-corner hold, pin by pin, on the last sign-off run's parasitics |
 | `make spare-eco`, `spare-eco-gds`, `spare-eco-signoff` | a metal-only change with spare cells on the final layout, its GDS and its sign-off run |
 
 Results go to `build/`, which may be a link to a scratch folder.
@@ -199,7 +236,7 @@ Results go to `build/`, which may be a link to a scratch folder.
 | `model/` | protocol models and the line-rate cycle model |
 | `constraints/` | SDC of the `func` and `shift` modes and the grade file |
 | `flow/` | floorplan, power grid, scan, placement, spare cells, clock, route, ECO, metal-only ECO, finish and picture scripts |
-| `scripts/` | the project's own checks (floorplan and abstract, clock, trunks, spares, cell count, IR feed points, pin table, view arcs) |
+| `scripts/` | the project's own checks (floorplan and abstract, clock, trunks, spares, cell count, IR feed points, pin table, view arcs) and reports (gate rates, power by unit, write-port hold) |
 | `tools/` | tool commands, synthesis script, equivalence job, router hook |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
