@@ -123,8 +123,9 @@ Open, unchecked or weak, as the run records show them:
   and its lock allows none, and release 1.4 changes no function (DR29);
 - the sign-off command leaves the kit's extra DRC rules out at this size;
   the project's `make drc-extra` stands in, on 35 overlapping tiles of the
-  GDS, and gave 0 markers on the 1.4 GDS, latch-up included (run 033); a rule that needs more than 40 um of the layout at
-  once would not be seen, and none of the block's layers has one;
+  GDS, and gave 0 markers on the 1.4 GDS, latch-up included (run 033); a
+  rule that needs more than 40 um of the layout at once would not be seen,
+  and none of the block's layers has one;
 - metal fill and the kit's density rules are left to the chip
   (Integration notes, section 1);
 - the line FIFO budget of 12 words rests on a derivation by hand and a
@@ -181,12 +182,12 @@ beside the project checkout with an empty build folder and ran `make
 signoff` on 8 cores in 17 min 27 s: the slot start from commit f65e87e, the
 block from synthesis to GDS, its hand-off views, the own checks and the
 whole sign-off run, which renewed `runs/signoff.csv` (SIGNOFF PASS, 30
-checks). The sign-off command was then run with `--release` (SIGNOFF PASS, 31
-checks with the record compared, 15 min 11 s). A first release run on
+checks). The sign-off command was then run with `--release` (SIGNOFF PASS,
+31 checks with the record compared, 15 min 11 s). A first release run on
 commit b791c4f had given the same verdicts on the same final DEF; CI then
 found the reset trees' supply pins open in the placed design, which
-cf3d16e connects there, with no change of the final layout. The final DEF is the same file as that of the
-working tree's run 031. `make handoff` writes into `build/handoff/` the
+cf3d16e connects there, with no change of the final layout. The final DEF
+is the same file as that of the working tree's run 031. `make handoff` writes into `build/handoff/` the
 GDS, the LEF abstract, the Liberty views at the slow (derated), typical and
 fast corners, the netlist, SPEF, the SDC of both modes, the grade file and
 script, the trunk report and the list of spare cells. The [integration
