@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG  := signoff/fcrx.toml
 
-.PHONY: all bench function early ci signoff own-checks model help
+.PHONY: all bench function early ci signoff own-checks model help proof-cone
 
 all: place
 
@@ -69,6 +69,27 @@ signoff: handoff slot-start
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
+# Registers in the cone of the header-stall proof's assertions and
+# assumptions, on the proof's own model: the script section of its proof
+# file with its cut list, then memories mapped to flops. No register of
+# this list may go behind a new clock gate.
+PROOF_CONE_DIR := $(BUILD)/proof_cone
+
+proof-cone:
+	@rm -rf $(PROOF_CONE_DIR) && mkdir -p $(PROOF_CONE_DIR)
+	@cp formal/seq_stall_check.v formal/seq_stall.sv formal/clock_gate.sv rtl/fcrx_pkg.sv rtl/fcrx_seq.sv $(PROOF_CONE_DIR)/
+	@sed -n '/^\[script\]/,/^\[files\]/p' formal/seq_stall.sby | sed '1d;$$d' \
+	  | grep -v '^old:' | sed 's/^~old: //' > $(PROOF_CONE_DIR)/cone.ys
+	@test $$(grep -c '^cutpoint' $(PROOF_CONE_DIR)/cone.ys) -eq 1 || { echo "proof-cone: no cut list in formal/seq_stall.sby"; exit 1; }
+	@printf '%s\n' 'memory' 'opt_clean' 'select -set cone t:$$check %ci*' \
+	  'tee -q -o cone.txt select -list @cone t:$$dff t:$$adff %u t:$$aldff %u %i' >> $(PROOF_CONE_DIR)/cone.ys
+	@cd $(PROOF_CONE_DIR) && yosys -q cone.ys > yosys.log 2>&1 || { tail -5 yosys.log; exit 1; }
+	@sed -e 's|^fcrx_seq/||' -e 's|^\$$driver\$$||' -e 's|^\$$memory\\||' -e 's|\$$[0-9]*$$||' \
+	  $(PROOF_CONE_DIR)/cone.txt | grep -v '^\$$' | sort -u > $(PROOF_CONE_DIR)/registers.txt
+	@test -s $(PROOF_CONE_DIR)/registers.txt || { echo "proof-cone: no register in the cone"; exit 1; }
+	@echo "proof-cone: $$(wc -l < $(PROOF_CONE_DIR)/registers.txt) registers of the sequence unit:"
+	@paste -sd' ' $(PROOF_CONE_DIR)/registers.txt | fold -s -w 78
+
 help:
 	@echo "make bench      testbench runs through the sign-off command"
 	@echo "make function   bench, coverage and mutants (CI)"
@@ -76,6 +97,7 @@ help:
 	@echo "make ci-flow    placement with its checks and the equivalence check"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make proof      1-cycle header-stall bound of the sequence unit by k-induction"
+	@echo "make proof-cone registers in the cone of the header-stall proof"
 	@echo "make proof-bad  the same proof failing on the release 1.2 sequence unit and"
 	@echo "                on this one without its open-header cut rule"
 	@echo "make drc-extra  the kit's extra DRC rules, latch-up included, on tiles of"

@@ -1884,7 +1884,13 @@ marks a group whose figure is not separated.
        ``header_open``, ``end_last``, ``lookup_last``
      - 124
      - 0.588
-     - In the cone of the header-stall proof (DR25)
+     - ``state``, ``position``, ``cut``, ``discard``, ``abort``,
+       ``first_word``, ``header_open``, ``end_last`` and ``lookup_last``
+       are in the cone of the header-stall proof (DR25). ``page`` and
+       ``words`` load with every payload word, at line rate. ``head``,
+       ``chain_pages`` and ``entry`` load at each header lookup with
+       ``position`` and are kept with it as the port's context, which
+       DR25 names.
    * - Header pipeline ``s1`` to ``s3`` and ``d1`` to ``d3``,
        ``dsc_req_valid``, ``dsc_req_last``, ``cut_spacing``,
        ``segment_guard``
@@ -1946,9 +1952,12 @@ marks a group whose figure is not separated.
      - \-
      - Too small for a gate of their own
 
-The first three rows are the cone of influence of the header-stall proof's
-assertions and assumptions, computed with yosys on the proof's own model
-with its cut list applied. No register of that cone is gated, so ``make
+The registers of the sequence unit that the second and third rows place
+in the cone are the cone of influence of the header-stall proof's
+assertions and assumptions, 36 registers, which ``make proof-cone`` lists
+from the proof's own model with its cut list applied. The line FIFO's read
+side of the first row is what the FIFO-head assumptions and the read-side
+proof of the FIFO read. No register of the cone or the read side is gated, so ``make
 proof`` and ``make proof-bad`` pass with their scripts and cut lists
 unchanged. The proofs take the clock gate as a stand-in that passes its
 clock. The registers newly gated in the sequence unit (``ctx_wdata`` and

@@ -213,6 +213,7 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make place` | the slot start, synthesis, floorplan, scan swap and stitching, placement |
 | `make ci-flow` | placement with its constraint, floorplan, scan, spare, equivalence and four-state checks, the simulator bench runs with the probes, and the refusals of the own checks' bad inputs |
 | `make proof`, `make proof-bad` | the header-stall bound of the sequence unit by k-induction, and the same proof failing on the 1.2 unit and on this one without its cut rule |
+| `make proof-cone` | the registers in the cone of the header-stall proof, which no clock gate may take |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make slot-start` | the floorplan of release 1.2, built from its commit in a worktree |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, the SDC of both modes, the grade file and script, the trunk report and the spare list in `build/handoff/` |
