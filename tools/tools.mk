@@ -34,7 +34,7 @@ GRADE_DIR     := $(BUILD)/grade
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
-EQCHECK_DIR   := $(BUILD)/eqcheck
+EQCHECK_DIR   := $(BUILD)/equivalence
 
 SDC_FILES     := constraints/fcrx_func.sdc constraints/fcrx_shift.sdc constraints/fcrx_grade.sdc
 FLOW_COMMON   := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
@@ -42,7 +42,7 @@ TRUNK_HOOK    := tools/hooks/trunk_layers.tcl
 PNR_ENV       := FLOW_GRADE=$(GRADE_DIR) FLOW_TRUNK_HOOK=$(TRUNK_HOOK)
 
 .DELETE_ON_ERROR:
-.PHONY: grade synth floorplan stitch place cell-count eqcheck flow-checks \
+.PHONY: grade synth floorplan stitch place cell-count equivalence flow-checks \
         flow-checks-bad check-floorplan check-floorplan-bad check-floorplan-lef-bad ci-flow clean-flow FORCE \
         scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad
 
@@ -217,13 +217,13 @@ check-floorplan-lef-bad:
 # ------------------------------------------------------------------------------
 
 # eqcheck refuses a path through a symbolic link, hence the real path
-eqcheck: $(PLACE_DIR)/2_place.odb
+equivalence: $(PLACE_DIR)/2_place.odb
 	mkdir -p $(EQCHECK_DIR)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck_job.tcl \
 	  $$(realpath $(EQCHECK_DIR)) $(PLACE_DIR)/2_place.v $(SYNTH_DIR)/stages \
-	  $(GRADE_DIR) $(RTL_FILES) > $(BUILD)/eqcheck.log 2>&1 \
-	  || { tail -12 $(BUILD)/eqcheck.log; exit 1; }
-	@tail -3 $(BUILD)/eqcheck.log
+	  $(GRADE_DIR) $(RTL_FILES) > $(BUILD)/equivalence.log 2>&1 \
+	  || { tail -12 $(BUILD)/equivalence.log; exit 1; }
+	@tail -3 $(BUILD)/equivalence.log
 
 # ------------------------------------------------------------------------------
 #  Simulation: scan shift through every chain, unknowns after reset
@@ -387,7 +387,7 @@ gate-rates: $(SYNTH_DIR)/fcrx.v
 # ------------------------------------------------------------------------------
 
 ci-flow: cell-count place flow-checks flow-checks-bad check-floorplan check-floorplan-bad \
-         check-floorplan-lef-bad clock-report-bad trunk-report-bad eqcheck \
+         check-floorplan-lef-bad clock-report-bad trunk-report-bad equivalence \
          scan-sim scan-sim-bad xcheck xcheck-bad bench-sim bench-probes-bad \
          spare-check-placed spare-check-bad
 
