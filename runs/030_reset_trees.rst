@@ -76,7 +76,8 @@ holds 0.437 ns of tree delay, of which the 0.228 ns of clock skew between
 the north and middle regions takes most. Final setup +0.420 ns and hold
 +0.083 ns, against +0.413 and +0.078 ns without the tree; 0 router and 0
 antenna violations; the scan stitching, the spares and the clock tree were
-unchanged and ``make eqcheck`` passed on the placed netlist.
+unchanged and the equivalence check of the placed netlist with the RTL
+(``make equivalence``) passed.
 
 3  Not checked here
 ===================
