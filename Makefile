@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 include formal/proof.mk
 include scripts/drc_extra.mk
+include scripts/gds_compare.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------
@@ -38,7 +39,13 @@ early: $(PLACE_DIR)/2_place.def
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function ci-flow early proof proof-bad
+ci: function ci-flow early proof proof-bad cut-ci
+
+# The cut rule of release 1.5 on its patched copy: the locked bench, the cut
+# cases, which must also fail on the RTL of release 1.4, and the stall proof
+cut-ci: cut-bench-sim cut-cases cut-cases-old cut-proof cut-proof-bad
+
+.PHONY: cut-ci
 
 # ------------------------------------------------------------------------------
 #  Sign-off: the layout to GDS, the hand-off views, own checks and the command
@@ -46,7 +53,8 @@ ci: function ci-flow early proof proof-bad
 
 # The project's own checks, each under the key that signoff/pending uses for
 # it. A failing check fails the target unless its key is listed there.
-OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report spare-check bench-sim proof
+OWN_CHECKS := scan-sim xcheck check-floorplan clock-report trunk-report spare-check bench-sim proof \
+              cut-cases cut-proof
 
 own-checks:
 	@status=0; \

@@ -101,3 +101,49 @@ proof-bad:
 	  echo "proof-bad: the read-side proof did not fail"; status=1; \
 	fi; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+#  Release 1.5: the proof on the patched copy of the sequence unit
+# ------------------------------------------------------------------------------
+
+# The patched unit has no header_open register, and its proof reads it as
+# the release 1.2 unit is read. Its bad input is the unit whose cut a
+# lookup request no longer cancels, which must fail with a stall above the
+# bound.
+CUT_PROOF_DIR  := $(PROOF_DIR)/cut
+CUT_CANCEL_OFF := assign cut_cancel    = 1'b0;
+
+.PHONY: cut-proof cut-proof-bad
+
+cut-proof: $(CUT_SRC)/design.json
+	@mkdir -p $(CUT_PROOF_DIR)
+	@status=0; \
+	(cd $(CUT_SRC)/formal && $(SBY) -f --sequential --prefix $(CUT_PROOF_DIR)/stall seq_stall.sby prove cover) \
+	  > $(CUT_PROOF_DIR)/stall.log 2>&1 || status=1; \
+	for task in stall_prove stall_cover; do \
+	  result=$$(head -1 $(CUT_PROOF_DIR)/$$task/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "$$task on the unit of release 1.5: $${result:-none}"; \
+	  [ "$$result" = PASS ] || status=1; \
+	done; \
+	grep -h 'summary: successful' $(CUT_PROOF_DIR)/stall_prove/logfile.txt | sed 's/^SBY [0-9:]* //'; \
+	exit $$status
+
+cut-proof-bad: $(CUT_SRC)/design.json
+	@mkdir -p $(CUT_PROOF_DIR)
+	@status=0; \
+	(cd $(CUT_SRC)/formal && $(SBY) -f -d $(CUT_PROOF_DIR)/stall_open --setup seq_stall.sby open) \
+	  > $(CUT_PROOF_DIR)/stall_open.log 2>&1 || status=1; \
+	unit=$(CUT_PROOF_DIR)/stall_open/src/fcrx_seq.sv; \
+	grep -q '^  assign cut_cancel    = |lookup_request;$$' $$unit || status=1; \
+	sed -i "s/^  assign cut_cancel    = |lookup_request;$$/  $(CUT_CANCEL_OFF)/" $$unit; \
+	grep -qF "$(CUT_CANCEL_OFF)" $$unit || status=1; \
+	$(SBY) $(CUT_PROOF_DIR)/stall_open >> $(CUT_PROOF_DIR)/stall_open.log 2>&1; \
+	result=$$(head -1 $(CUT_PROOF_DIR)/stall_open/status 2>/dev/null | cut -d' ' -f1); \
+	trace=$(CUT_PROOF_DIR)/stall_open/engine_0/trace.vcd; \
+	stall=0; \
+	if [ -f $$trace ]; then stall=$$($(call trace_stall,$$trace)); fi; \
+	echo "stall proof on the release 1.5 unit without the cut cancellation: $${result:-none}, failing trace stall $$stall cycles"; \
+	if [ $$status -ne 0 ] || [ "$$result" != FAIL ] || [ "$$stall" -le $(PROOF_BOUND) ]; then \
+	  echo "cut-proof-bad: the stall proof did not fail with a stall above $(PROOF_BOUND) cycle"; status=1; \
+	fi; \
+	exit $$status
