@@ -1,0 +1,997 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+#  eco_cone.py : changed logic between a layout and a new netlist
+# ------------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import itertools
+import json
+import random
+import re
+import sys
+
+WIDTH = 8192
+BLOCK = 256
+MASK = (1 << WIDTH) - 1
+
+# ==============================================================================
+#  Liberty functions
+# ==============================================================================
+
+
+def read_liberty(path):
+    """Combinational output functions, and the outputs of flops and latches."""
+    cells = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        start = match.end()
+        depth = 1
+        position = start
+        while depth and position < len(text):
+            character = text[position]
+            if character == '{':
+                depth += 1
+            elif character == '}':
+                depth -= 1
+            position += 1
+        body = text[start:position]
+        state = re.search(r'\b(ff|latch|statetable)\s*\(', body) is not None
+        gating = 'clock_gating_integrated_cell' in body
+        outputs = {}
+        inputs = []
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            pin_body = body[pin.end():pin.end() + 4000]
+            direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin_body)
+            if not direction:
+                continue
+            if direction.group(1) == 'output':
+                function = re.search(r'function\s*:\s*"([^"]*)"', pin_body.split('pin (')[0])
+                outputs[pin.group(1)] = function.group(1) if function else None
+            elif direction.group(1) == 'input':
+                inputs.append(pin.group(1))
+        cells[name] = {'state': state or gating, 'outputs': outputs, 'inputs': inputs}
+    return cells
+
+
+def compile_function(function, inputs):
+    expression = function.replace('!', '~').replace('*', '&').replace('+', '|')
+    for constant, value in (('0', 'ZERO'), ('1', 'ONE')):
+        expression = re.sub(r'(?<![\w\]])' + constant + r'(?![\w\[])', value, expression)
+    arguments = ', '.join(inputs)
+    return eval(f'lambda {arguments}: ({expression}) & MASK',
+                {'MASK': MASK, 'ZERO': 0, 'ONE': MASK})
+
+
+def read_places(path):
+    """Instance places of a DEF, in um."""
+    places = {}
+    inside = False
+    for line in open(path):
+        if line.startswith('COMPONENTS'):
+            inside = True
+            continue
+        if line.startswith('END COMPONENTS'):
+            break
+        if not inside:
+            continue
+        match = re.match(r'\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+        if match:
+            name = match.group(1).replace('\\', '')
+            places[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    return places
+
+
+# ==============================================================================
+#  Gate-level netlist
+# ==============================================================================
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        self.instances = {}
+        self.buses = {}
+        self.ports = {}
+        self.aliases = {}
+        self.read(open(path).read(), cells)
+
+    def bits(self, expression):
+        expression = expression.strip()
+        if expression.startswith('{'):
+            result = []
+            for part in split_concat(expression[1:-1]):
+                result.extend(self.bits(part))
+            return result
+        constant = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-FxXzZ_]+)", expression)
+        if constant:
+            width = int(constant.group(1))
+            digits = constant.group(3).replace('_', '')
+            value = int(digits, 2 if constant.group(2) == 'b' else 16) if not re.search('[xXzZ]', digits) else 0
+            return [f"1'b{(value >> bit) & 1}" for bit in reversed(range(width))]
+        name = expression
+        select = None
+        if not name.startswith('\\'):
+            part = re.fullmatch(r'([\w$.]+)\s*\[(\d+)(?::(\d+))?\]', name)
+            if part:
+                name = part.group(1)
+                select = (int(part.group(2)), int(part.group(3)) if part.group(3) else None)
+        else:
+            escaped = re.fullmatch(r'(\\\S+)\s*(?:\[(\d+)(?::(\d+))?\])?', name)
+            name = escaped.group(1)
+            if escaped.group(2) is not None:
+                select = (int(escaped.group(2)), int(escaped.group(3)) if escaped.group(3) else None)
+        name = plain(name)
+        if select is None:
+            if name in self.buses:
+                high, low = self.buses[name]
+                step = -1 if high >= low else 1
+                return [f'{name}[{bit}]' for bit in range(high, low + step, step)]
+            return [name]
+        high, low = select
+        if low is None:
+            return [f'{name}[{high}]']
+        step = -1 if high >= low else 1
+        return [f'{name}[{bit}]' for bit in range(high, low + step, step)]
+
+    def read(self, text, cells):
+        text = re.sub(r'//[^\n]*', '', text)
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        text = re.sub(r'\(\*.*?\*\)', '', text, flags=re.S)
+        for statement in split_statements(text):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword in ('module', 'endmodule'):
+                continue
+            if keyword in ('input', 'output', 'inout', 'wire', 'reg'):
+                declaration = re.fullmatch(r'\w+\s*(?:\[(\d+):(\d+)\])?\s*(.*)', statement, flags=re.S)
+                names = [plain(name.strip()) for name in declaration.group(3).split(',') if name.strip()]
+                for name in names:
+                    if declaration.group(1) is not None:
+                        self.buses[name] = (int(declaration.group(1)), int(declaration.group(2)))
+                    if keyword != 'wire' and keyword != 'reg':
+                        self.ports[name] = keyword
+                continue
+            if keyword == 'assign':
+                left, right = statement[len('assign'):].split('=', 1)
+                for target, source in zip(self.bits(left), self.bits(right)):
+                    self.aliases[target] = source
+                continue
+            instance = re.fullmatch(r'(\S+)\s+(\\\S+|\S+)\s*\((.*)\)', statement, flags=re.S)
+            if not instance:
+                raise SystemExit(f'eco_cone: unparsed statement: {statement[:120]}')
+            master, name, body = instance.groups()
+            pins = {}
+            for pin in re.finditer(r'\.(\w+)\s*\(', body):
+                depth = 1
+                position = pin.end()
+                while depth:
+                    if body[position] == '(':
+                        depth += 1
+                    elif body[position] == ')':
+                        depth -= 1
+                    position += 1
+                connection = body[pin.end():position - 1].strip()
+                if connection:
+                    pins[pin.group(1)] = self.bits(connection)
+            self.instances[plain(name)] = (master, pins)
+
+    def port_bits(self):
+        result = {}
+        for name, direction in self.ports.items():
+            if name in self.buses:
+                for bit in self.bits(name):
+                    result[bit] = direction
+            else:
+                result[name] = direction
+        return result
+
+
+def plain(name):
+    return name[1:] if name.startswith('\\') else name
+
+
+def split_statements(text):
+    statements = []
+    current = []
+    escaped = False
+    for character in text:
+        if escaped:
+            current.append(character)
+            if character.isspace():
+                escaped = False
+            continue
+        if character == '\\':
+            escaped = True
+            current.append(character)
+            continue
+        if character == ';':
+            statements.append(''.join(current).strip())
+            current = []
+        else:
+            current.append(character)
+    tail = ''.join(current).strip()
+    if tail and tail != 'endmodule':
+        statements.append(tail)
+    return [' '.join(statement.split()) if not statement.startswith('module') else statement
+            for statement in statements]
+
+
+def split_concat(text):
+    parts = []
+    depth = 0
+    current = []
+    escaped = False
+    for character in text:
+        if escaped:
+            current.append(character)
+            if character.isspace():
+                escaped = False
+            continue
+        if character == '\\':
+            escaped = True
+        if character == '{':
+            depth += 1
+        elif character == '}':
+            depth -= 1
+        if character == ',' and depth == 0:
+            parts.append(''.join(current))
+            current = []
+        else:
+            current.append(character)
+    parts.append(''.join(current))
+    return [part.strip() for part in parts if part.strip()]
+
+
+# ==============================================================================
+#  Random simulation
+# ==============================================================================
+
+
+class Model:
+    """Net values of one netlist under random start states, functional mode."""
+
+    def __init__(self, netlist, cells, held):
+        self.netlist = netlist
+        self.cells = cells
+        self.drivers = {}
+        self.sinks = {}
+        self.functions = {}
+        unknown = []
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                unknown.append((name, pins))
+                continue
+            for pin, function in cell['outputs'].items():
+                if pin not in pins:
+                    continue
+                net = pins[pin][0]
+                if cell['state'] or function is None:
+                    source = f'{name}/{pin}'
+                    if function and function.strip().startswith('IQN'):
+                        self.drivers[net] = ('inverted', f'{name}/Q')
+                    else:
+                        self.drivers[net] = ('source', f'{name}/Q' if function and 'IQ' in function else source)
+                else:
+                    inputs = [input_pin for input_pin in cell['inputs'] if re.search(r'\b' + input_pin + r'\b', function)]
+                    key = (master, pin)
+                    if key not in self.functions:
+                        self.functions[key] = (compile_function(function, inputs), inputs)
+                    self.drivers[net] = ('gate', name, pin)
+            for pin in cell['inputs']:
+                if pin in pins:
+                    self.sinks.setdefault(pins[pin][0], []).append((name, pin))
+        for bit, direction in netlist.port_bits().items():
+            if direction == 'input':
+                self.drivers.setdefault(bit, ('port', bit))
+
+        # Macro outputs: every pin on a net that nothing else drives
+        for name, pins in unknown:
+            for pin, nets in pins.items():
+                for index, net in enumerate(nets):
+                    if not net.startswith("1'b"):
+                        self.drivers.setdefault(net, ('source', f'{name}/{pin}[{len(nets) - 1 - index}]'))
+        self.held = held
+        self.values = {}
+
+
+    def source_value(self, key):
+        """Random bits, in blocks of their own bias for each source.
+
+        A condition that needs many register bits at once is seldom met by
+        even odds, so each block gives each source a chance of a one from
+        1/16 to 15/16.
+        """
+        if key in self.held:
+            return MASK if self.held[key] else 0
+        generator = random.Random(key)
+        value = 0
+        for block in range(WIDTH // BLOCK):
+            depth = generator.choice((1, 1, 2, 2, 3, 4))
+            bits = generator.getrandbits(BLOCK)
+            if depth > 1:
+                ones = generator.random() < 0.5
+                for _ in range(depth - 1):
+                    other = generator.getrandbits(BLOCK)
+                    bits = bits | other if ones else bits & other
+            value |= bits << (block * BLOCK)
+        return value
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current == "1'b0":
+                self.values[current] = 0
+                stack.pop()
+                continue
+            if current == "1'b1":
+                self.values[current] = MASK
+                stack.pop()
+                continue
+            if current in self.netlist.aliases:
+                source = self.netlist.aliases[current]
+                if source in self.values:
+                    self.values[current] = self.values[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            if driver[0] == 'port':
+                self.values[current] = self.source_value(driver[1])
+                stack.pop()
+                continue
+            if driver[0] == 'source':
+                self.values[current] = self.source_value(driver[1])
+                stack.pop()
+                continue
+            if driver[0] == 'inverted':
+                self.values[current] = ~self.source_value(driver[1]) & MASK
+                stack.pop()
+                continue
+            _, name, pin = driver
+            master, pins = self.netlist.instances[name]
+            function, inputs = self.functions[(master, pin)]
+            missing = [pins[input_pin][0] for input_pin in inputs
+                       if input_pin in pins and pins[input_pin][0] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            arguments = [self.values[pins[input_pin][0]] if input_pin in pins else 0 for input_pin in inputs]
+            self.values[current] = function(*arguments)
+            stack.pop()
+        return self.values[net]
+
+
+# ==============================================================================
+#  Compare and extract
+# ==============================================================================
+
+
+def sink_pins(netlist, cells):
+    """Register data and reset pins, clock-gate enables, macro inputs, outputs."""
+    sinks = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells.get(master)
+        if cell is None:
+            for pin, nets in pins.items():
+                for index, net in enumerate(nets):
+                    sinks[f'{name}/{pin}[{len(nets) - 1 - index}]'] = net
+            continue
+        if not cell['state']:
+            continue
+        for pin in cell['inputs']:
+            if pin in ('SCD', 'SCE', 'CLK', 'GATE_N') or pin not in pins:
+                continue
+            sinks[f'{name}/{pin}'] = pins[pin][0]
+    for bit, direction in netlist.port_bits().items():
+        if direction == 'output':
+            sinks[f'port/{bit}'] = bit
+    return sinks
+
+
+# ==============================================================================
+#  Entry points of the change
+# ==============================================================================
+
+
+class Patch:
+    """Layout values with some nets driven by new logic."""
+
+    def __init__(self, netlist, model, cells, sinks):
+        self.model = model
+        self.loads = {}
+        self.outputs = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None or cell['state']:
+                continue
+            for pin, function in cell['outputs'].items():
+                if pin in pins:
+                    self.outputs.setdefault(name, []).append(pins[pin][0])
+        for net, loads in model.sinks.items():
+            self.loads[net] = [name for name, _ in loads if name in self.outputs]
+        self.sinks = {}
+        for sink, net in sinks.items():
+            self.sinks.setdefault(net, []).append(sink)
+        self.values = {}
+        self.moved = {}
+
+    def value(self, net):
+        return self.values[net] if net in self.values else self.model.value(net)
+
+    def cone(self, start):
+        """Nets after the start nets, in order of evaluation."""
+        order = []
+        state = {}
+        for root in start:
+            stack = [(root, iter(self.loads.get(root, ())))]
+            while stack:
+                net, children = stack[-1]
+                advanced = False
+                for name in children:
+                    for output in self.outputs[name]:
+                        if output not in state and output not in start:
+                            state[output] = 1
+                            stack.append((output, iter(self.loads.get(output, ()))))
+                            advanced = True
+                            break
+                    if advanced:
+                        break
+                if not advanced:
+                    stack.pop()
+                    if net not in start:
+                        order.append(net)
+        order.reverse()
+        return order
+
+    def evaluate(self, overrides, loads=None):
+        """Values of the nets that the overrides and moved loads change."""
+        result = dict(overrides)
+        loads = {**self.moved, **(loads or {})}
+
+        def compute(net):
+            _, name, pin = self.model.drivers[net]
+            master, pins = self.model.netlist.instances[name]
+            function, inputs = self.model.functions[(master, pin)]
+            arguments = []
+            for input_pin in inputs:
+                if (name, input_pin) in loads:
+                    arguments.append(loads[(name, input_pin)])
+                    continue
+                if input_pin not in pins:
+                    arguments.append(0)
+                    continue
+                source = pins[input_pin][0]
+                while source in self.model.netlist.aliases:
+                    source = self.model.netlist.aliases[source]
+                arguments.append(result[source] if source in result else self.value(source))
+            return function(*arguments)
+
+        for name, _ in loads:
+            for net in self.outputs.get(name, ()):
+                if net not in result:
+                    result[net] = compute(net)
+        for net in self.cone(list(result)):
+            result[net] = compute(net)
+        return result
+
+    def after(self, loads):
+        """Nets that follow the given loads."""
+        start = [net for name, _ in loads for net in self.outputs.get(name, ())]
+        return set(start) | set(self.cone(start))
+
+
+def entry_points(old, new, old_model, new_model, cells, by_value, old_sinks, new_sinks, changed, rounds):
+    """Layout nets whose loads take a new net, chosen one at a time by the
+    changed sinks that the move puts right, less those that it breaks."""
+    patch = Patch(old, old_model, cells, old_sinks)
+    wanted = {sink: new_model.value(new_sinks[sink]) for sink in old_sinks if sink in new_sinks}
+    wrong = set(changed)
+
+    # Pairs of a new net and the layout net nearest to it in value
+    sample, chunk = 256, 16
+    buckets = {}
+    for net in old_model.drivers:
+        if old_model.drivers[net][0] != 'gate':
+            continue
+        value = old_model.value(net)
+        if value in (0, MASK):
+            continue
+        for index in range(sample // chunk):
+            key = (value >> (index * chunk)) & 0xffff
+            if key not in (0, 0xffff):
+                buckets.setdefault((index, key), []).append(net)
+    fixed_nets = set(old.port_bits())
+    for name, (master, pins) in old.instances.items():
+        if master not in cells:
+            fixed_nets.update(net for nets in pins.values() for net in nets)
+    pairs = []
+    for net, driver in new_model.drivers.items():
+        value = new_model.value(net)
+        if driver[0] != 'gate' or value in by_value or value in (0, MASK):
+            continue
+        candidates = set()
+        for index in range(sample // chunk):
+            key = (value >> (index * chunk)) & 0xffff
+            if key not in (0, 0xffff) and len(buckets.get((index, key), ())) < 2000:
+                candidates.update(buckets.get((index, key), ()))
+        ones = value.bit_count()
+        for layout_net in candidates:
+            distance = (old_model.value(layout_net) ^ value).bit_count()
+            if distance < 0.5 * min(ones, WIDTH - ones) and layout_net not in fixed_nets:
+                pairs.append((distance, net, layout_net))
+
+    def fanin(netlist, model, start, depth):
+        nets = set()
+        layer = set(start)
+        for _ in range(depth):
+            following = set()
+            for net in layer:
+                while net in netlist.aliases:
+                    net = netlist.aliases[net]
+                driver = model.drivers.get(net)
+                if net in nets or not driver or driver[0] != 'gate':
+                    continue
+                nets.add(net)
+                master, pins = netlist.instances[driver[1]]
+                following.update(pins[pin][0] for pin in cells[master]['inputs'] if pin in pins)
+            layer = following
+        return nets
+
+    # Pairs near the sinks that are still wrong, nearest in value within the
+    # fan-in of those sinks in both netlists
+    def near_pairs():
+        old_nets = [net for net in fanin(old, old_model, [old_sinks[sink] for sink in wrong], 10)
+                    if net not in fixed_nets]
+        found = []
+        for net in fanin(new, new_model, [new_sinks[sink] for sink in wrong], 10):
+            value = new_model.value(net)
+            if value in by_value or value in (0, MASK):
+                continue
+            ones = value.bit_count()
+            distance, layout_net = min(((patch.value(layout_net) ^ value).bit_count(), layout_net)
+                                       for layout_net in old_nets)
+            if distance < 0.9 * min(ones, WIDTH - ones):
+                found.append((distance, net, layout_net))
+        return found
+
+    def score(result, loads):
+        fixed = broken = 0
+        for changed_net, value in result.items():
+            for sink in patch.sinks.get(changed_net, ()):
+                if sink in wanted:
+                    if value == wanted[sink]:
+                        fixed += sink in wrong
+                    else:
+                        broken += sink not in wrong
+        for (name, pin), value in loads.items():
+            sink = f'{name}/{pin}'
+            if sink in wanted:
+                if value == wanted[sink]:
+                    fixed += sink in wrong
+                else:
+                    broken += sink not in wrong
+        return fixed - broken
+
+    def sink_value(sink):
+        name, pin = sink.rsplit('/', 1)
+        if (name, pin) in patch.moved:
+            return patch.moved[(name, pin)]
+        return patch.value(old_sinks[sink])
+
+    moves = {}
+    widened = False
+    for _ in range(rounds):
+        if not wrong:
+            break
+
+        # Loads that lead to a wrong sink, which a move may take alone
+        leading = set()
+        for net in fanin(old, old_model, [old_sinks[sink] for sink in wrong], 12):
+            leading.add(old_model.drivers[net][1])
+        best = None
+        tried = set()
+        for distance, net, layout_net in sorted(pairs):
+            if (net, layout_net) in tried:
+                continue
+            tried.add((net, layout_net))
+            value = new_model.value(net)
+            every = [(name, pin) for name, pin in old_model.sinks.get(layout_net, ())
+                     if (name, pin) not in patch.moved]
+            some = [(name, pin) for name, pin in every if name in leading or f'{name}/{pin}' in wrong]
+            for loads in ([every, some] if some and len(some) < len(every) else [every]):
+                if not loads:
+                    continue
+                moved = {load: value for load in loads}
+                result = patch.evaluate({}, moved)
+                gain = score(result, moved)
+                if gain > 1 and (best is None or gain > best[0]):
+                    best = (gain, net, layout_net, moved, result)
+        if best is None and not widened:
+            pairs = near_pairs()
+            widened = True
+            print(f'eco_cone: {len(pairs)} pairs in the fan-in of the {len(wrong)} sinks left')
+            continue
+        if best is None:
+            break
+        widened = False
+        gain, net, layout_net, moved, result = best
+        for load in moved:
+            moves[f'{load[0]}/{load[1]}'] = net
+        patch.moved.update(moved)
+        patch.values.update(result)
+        touched = {sink for changed_net in result for sink in patch.sinks.get(changed_net, ())}
+        touched.update(f'{name}/{pin}' for name, pin in moved)
+        for sink in touched:
+            if sink in wanted:
+                if sink_value(sink) == wanted[sink]:
+                    wrong.discard(sink)
+                else:
+                    wrong.add(sink)
+        print(f'eco_cone: {len(moved)} loads of {layout_net} to {net}: {gain} sinks put right, {len(wrong)} left')
+    return moves, patch, sorted(wrong)
+
+
+def patched_sinks(old, cells, held, rewires, new_model):
+    """Model of the layout with the moved loads reading the new values."""
+    patched = Netlist.__new__(Netlist)
+    patched.buses = old.buses
+    patched.ports = old.ports
+    patched.aliases = old.aliases
+    patched.instances = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()}
+    values = {}
+    for load, new_net in rewires.items():
+        name, pin = load.rsplit('/', 1)
+        wire = f'eco::{new_net}'
+        patched.instances[name][1][pin] = [wire]
+        values[wire] = new_model.value(new_net)
+    model = Model(patched, cells, held)
+    model.values.update(values)
+    return model
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--old', required=True, help='netlist of the layout')
+    parser.add_argument('--new', required=True, help='synthesized netlist of the changed RTL')
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--hold', default='scan_en=0,scan_mode=0')
+    parser.add_argument('--ignore', default='port/scan_out*', help='sinks that the layout adds')
+    parser.add_argument('--module', required=True, help='Verilog of the new logic')
+    parser.add_argument('--expressions', help='Verilog of the new logic as expressions')
+    parser.add_argument('--cell-edits', help='edit list that adds the new logic as cells')
+    parser.add_argument('--prefix', default='eco_cut', help='of added cells and nets')
+    parser.add_argument('--def', dest='def_file', help='DEF of the layout, for the nearest equal nets')
+    parser.add_argument('--max-fanout', type=int, default=8)
+    parser.add_argument('--rewire', action=argparse.BooleanOptionalAction, default=True,
+                        help='move layout loads where the change enters, not only register inputs')
+    parser.add_argument('--rounds', type=int, default=40, help='of the search for entry points')
+    parser.add_argument('--report', required=True, help='JSON of registers, inputs and gates')
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    held = {}
+    for item in arguments.hold.split(','):
+        name, value = item.split('=')
+        held[name] = int(value)
+
+    old = Netlist(arguments.old, cells)
+    new = Netlist(arguments.new, cells)
+    old_model = Model(old, cells, held)
+    new_model = Model(new, cells, held)
+
+    # Registers and other sinks whose input differs
+    old_sinks = sink_pins(old, cells)
+    new_sinks = sink_pins(new, cells)
+    changed = []
+    missing = []
+    for sink, net in sorted(new_sinks.items()):
+        if any(fnmatch.fnmatchcase(sink, pattern) for pattern in arguments.ignore.split(',')):
+            continue
+        if sink not in old_sinks:
+            missing.append(sink)
+            continue
+        if new_model.value(net) != old_model.value(old_sinks[sink]):
+            changed.append(sink)
+    if missing:
+        for sink in missing[:20]:
+            print(f'eco_cone: no pin {sink} in the layout netlist')
+        raise SystemExit(f'eco_cone: {len(missing)} sinks of the new netlist are not in the layout')
+
+    # Every net of the layout by value
+    by_value = {}
+    for net in list(old_model.drivers):
+        value = old_model.value(net)
+        by_value.setdefault(value, []).append(net)
+
+    # Load pins of the layout to move. From each changed sink the two
+    # netlists are walked back together while their drivers are the same
+    # gate, so that the change enters the layout where it first differs and
+    # the layout's own logic carries it on to the sinks.
+    registers = list(changed)
+    moves = {}
+    register_sinks = set(changed)
+    patched_by_value = by_value
+    if arguments.rewire:
+        moves, patch, wrong = entry_points(old, new, old_model, new_model, cells, by_value,
+                                           old_sinks, new_sinks, changed, arguments.rounds)
+
+        # New logic reads no net after a moved one, so that it makes no loop
+        after = patch.after(patch.moved)
+        by_value = {}
+        for net in old_model.drivers:
+            if net not in after:
+                by_value.setdefault(old_model.value(net), []).append(net)
+        patched_by_value = {}
+        for net in old_model.drivers:
+            patched_by_value.setdefault(patch.value(net), []).append(net)
+        register_sinks.difference_update(moves)
+        rewires = dict(moves)
+        for sink in wrong:
+            rewires[sink] = new_sinks[sink]
+            register_sinks.add(sink)
+
+        # The layout with every moved load on its new value must give the
+        # next state of the new netlist at every sink
+        check = patched_sinks(old, cells, held, rewires, new_model)
+        check_sinks = sink_pins(check.netlist, cells)
+        differ = [sink for sink in sorted(new_sinks) if sink in check_sinks
+                  and not any(fnmatch.fnmatchcase(sink, pattern) for pattern in arguments.ignore.split(','))
+                  and check.value(check_sinks[sink]) != new_model.value(new_sinks[sink])]
+        for sink in differ[:20]:
+            print(f'eco_cone: {sink} still differs with the moved loads')
+        if differ:
+            raise SystemExit(f'eco_cone: {len(differ)} sinks differ after the moved loads')
+        changed = sorted(rewires)
+        new_sinks = dict(new_sinks, **rewires)
+
+    # Cones: gates of the new netlist back to nets that the layout has
+    gates = {}
+    inputs = {}
+    outputs = {}
+    pools = {}
+
+    # Register inputs may take any layout net, moved loads only nets that do
+    # not follow a moved one
+    passes = [([sink for sink in changed if sink not in register_sinks], by_value),
+              ([sink for sink in changed if sink in register_sinks], patched_by_value)]
+    for starts, pool in passes:
+        stack = [new_sinks[sink] for sink in starts]
+        for sink in starts:
+            pools[sink] = pool
+        seen = set()
+        while stack:
+            net = stack.pop()
+            while net in new.aliases:
+                net = new.aliases[net]
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ("1'b0", "1'b1"):
+                continue
+            value = new_model.value(net)
+            driver = new_model.drivers.get(net)
+            if value in (0, MASK) and driver and driver[0] == 'port':
+                continue
+
+            # A net that is constant under every start state stands for logic
+            # that the layout may have built otherwise, so its gates are taken
+            # too rather than any constant net of the layout
+            if value in pool and value not in (0, MASK):
+                if pool is by_value or net not in pools:
+                    pools[net] = pool
+                continue
+            if driver is None or driver[0] != 'gate':
+                raise SystemExit(f'eco_cone: {net} has no gate driver and no equal in the layout')
+            _, name, pin = driver
+            master, pins = new.instances[name]
+            gates[name] = (master, {pin_name: nets[0] for pin_name, nets in pins.items()})
+            for input_pin in cells[master]['inputs']:
+                if input_pin in pins:
+                    stack.append(pins[input_pin][0])
+
+    # Of the layout nets equal to an input, the one nearest the changed
+    # registers whose driver keeps within the fanout limit with the new loads
+    places = read_places(arguments.def_file) if arguments.def_file else {}
+    targets = [places[sink.rsplit('/', 1)[0]] for sink in changed if sink.rsplit('/', 1)[0] in places]
+    new_loads = {}
+    for name, (master, pins) in gates.items():
+        for pin in cells[master]['inputs']:
+            if pin in pins:
+                net = pins[pin][0]
+                while net in new.aliases:
+                    net = new.aliases[net]
+                value = new_model.value(net)
+                new_loads[value] = new_loads.get(value, 0) + 1
+
+    def preference(candidate, value):
+        driver = old_model.drivers.get(candidate)
+        loads = len(old_model.sinks.get(candidate, []))
+        over = loads + new_loads.get(value, 0) > arguments.max_fanout
+        distance = 0.0
+        if driver and driver[0] == 'gate' and driver[1] in places and targets:
+            x, y = places[driver[1]]
+            distance = min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
+        elif driver and driver[0] != 'gate':
+            instance = driver[1].split('/')[0]
+            if instance in places and targets:
+                x, y = places[instance]
+                distance = min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
+        return (over, distance, loads, candidate)
+
+    # Names in the module: layout nets for inputs, new names for the rest
+    names = {}
+    produced = set()
+    for name, (master, pins) in gates.items():
+        produced.update(pins[pin] for pin in cells[master]['outputs'] if pin in pins)
+    for name, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            resolved = net
+            while resolved in new.aliases:
+                resolved = new.aliases[resolved]
+            value = new_model.value(resolved)
+            driver = new_model.drivers.get(resolved)
+            pool = pools.get(resolved, by_value)
+            if resolved in ("1'b0", "1'b1"):
+                names[net] = resolved
+            elif value in (0, MASK) and driver and driver[0] == 'port':
+                names[net] = resolved
+                inputs[resolved] = [resolved]
+            elif value in pool and value not in (0, MASK) and resolved not in produced:
+                candidates = sorted(pool[value], key=lambda candidate: preference(candidate, value))
+                names[net] = candidates[0]
+                inputs[candidates[0]] = candidates
+            else:
+                names[net] = None
+    for sink in changed:
+        net = new_sinks[sink]
+        while net in new.aliases:
+            net = new.aliases[net]
+        value = new_model.value(net)
+        pool = pools.get(sink, by_value)
+        if value in pool and value not in (0, MASK) and net not in produced:
+            outputs[sink] = {'net': pool[value][0], 'gates': 0}
+        else:
+            outputs[sink] = {'net': None}
+
+    # Module of the new logic
+    internal = {}
+
+    def wire_name(net):
+        if names.get(net) is not None:
+            return names[net]
+        if net not in internal:
+            internal[net] = f'eco_n{len(internal)}'
+        return internal[net]
+
+    def identifier(name):
+        return name if re.fullmatch(r'[A-Za-z_][\w$]*', name) else '\\' + name + ' '
+
+    port_names = {}
+    for index, net in enumerate(sorted(inputs)):
+        port_names[net] = f'eco_in{index}'
+    body = []
+    for name, (master, pins) in sorted(gates.items()):
+        connections = []
+        for pin, net in sorted(pins.items()):
+            wire = wire_name(net)
+            connections.append(f'.{pin}({port_names.get(wire, wire)})')
+        body.append(f'  {master} {identifier("eco_" + name.replace(".", "_").replace("$", "_"))} ({", ".join(connections)});')
+    output_ports = {}
+    for index, sink in enumerate(sorted(outputs)):
+        if outputs[sink]['net'] is None:
+            net = new_sinks[sink]
+            while net in new.aliases:
+                net = new.aliases[net]
+            output_ports[sink] = (f'eco_out{index}', wire_name(net))
+    with open(arguments.module, 'w') as module:
+        module.write('// Generated by scripts/eco_cone.py: logic of the changed registers that the layout lacks\n')
+        ports = [f'eco_in{index}' for index in range(len(port_names))] + [port for port, _ in output_ports.values()]
+        module.write(f'module eco_logic ({", ".join(ports)});\n')
+        for index in range(len(port_names)):
+            module.write(f'  input eco_in{index};\n')
+        for port, _ in output_ports.values():
+            module.write(f'  output {port};\n')
+        for wire in sorted(internal.values()):
+            module.write(f'  wire {wire};\n')
+        module.write('\n'.join(body) + '\n')
+        for port, wire in output_ports.values():
+            module.write(f'  assign {port} = {wire};\n')
+        module.write('endmodule\n')
+
+    # The same logic as expressions, for mapping onto other cells
+    if arguments.expressions:
+        with open(arguments.expressions, 'w') as module:
+            module.write('// Generated by scripts/eco_cone.py: the new logic as expressions\n')
+            ports = [f'eco_in{index}' for index in range(len(port_names))] + [port for port, _ in output_ports.values()]
+            module.write(f'module eco_logic ({", ".join(ports)});\n')
+            for index in range(len(port_names)):
+                module.write(f'  input eco_in{index};\n')
+            for port, _ in output_ports.values():
+                module.write(f'  output {port};\n')
+            for wire in sorted(internal.values()):
+                module.write(f'  wire {wire};\n')
+            for name, (master, pins) in sorted(gates.items()):
+                for pin, function in cells[master]['outputs'].items():
+                    if pin not in pins:
+                        continue
+                    expression = function.replace('!', '~').replace('*', '&').replace('+', '|')
+                    for input_pin in sorted(cells[master]['inputs'], key=len, reverse=True):
+                        if input_pin in pins:
+                            wire = wire_name(pins[input_pin])
+                            expression = re.sub(r'\b' + input_pin + r'\b', '@' + port_names.get(wire, wire) + '@', expression)
+                    expression = re.sub(r'@([^@]*)@', r'\1', expression)
+                    module.write(f'  assign {wire_name(pins[pin])} = {expression};\n')
+            for port, wire in output_ports.values():
+                module.write(f'  assign {port} = {wire};\n')
+            module.write('endmodule\n')
+
+    # Edit list that adds the new gates as cells of their own
+    if arguments.cell_edits:
+        prefix = arguments.prefix
+
+        def layout_name(wire):
+            return wire if wire in inputs else f'{prefix}_{wire.replace("eco_", "")}'
+
+        lines = ['# Generated by scripts/eco_cone.py: the new logic as added cells', '']
+        for wire in sorted(internal.values(), key=lambda name: int(name[5:])):
+            lines.append(f'create   {layout_name(wire)}')
+        lines.append('')
+        ties = 0
+        for name, (master, pins) in sorted(gates.items()):
+            instance = f'{prefix}_{name.strip("_").replace(".", "_").replace("$", "_")}'
+            lines.append(f'add      {instance:<28} {master}')
+            for pin, net in sorted(pins.items()):
+                wire = wire_name(net)
+                if wire in ("1'b0", "1'b1"):
+                    tie = f'{prefix}_tie{ties}'
+                    ties += 1
+                    cell, output = ('sg13g2_tiehi', 'L_HI') if wire == "1'b1" else ('sg13g2_tielo', 'L_LO')
+                    lines.append(f'create   {tie}')
+                    lines.append(f'add      {tie:<28} {cell}')
+                    lines.append(f'connect  {tie + "/" + output:<30} {tie}')
+                    wire = tie
+                    lines.append(f'connect  {instance + "/" + pin:<30} {wire}')
+                    continue
+                lines.append(f'connect  {instance + "/" + pin:<30} {layout_name(wire)}')
+        lines.append('')
+        for sink, (port, wire) in sorted(output_ports.items()):
+            lines.append(f'connect  {sink:<40} {layout_name(wire)}')
+        for sink, entry in sorted(outputs.items()):
+            if entry.get('net'):
+                lines.append(f'connect  {sink:<40} {entry["net"]}')
+        with open(arguments.cell_edits, 'w') as edits:
+            edits.write('\n'.join(lines) + '\n')
+
+    report = {
+        'changed': registers,
+        'moved': changed,
+        'outputs': {sink: {'port': output_ports[sink][0]} if sink in output_ports else outputs[sink]
+                    for sink in outputs},
+        'inputs': {port_names[net]: {'net': net, 'equal': inputs[net][:20]} for net in sorted(inputs)},
+        'gates': {name: master for name, (master, _) in sorted(gates.items())},
+    }
+    with open(arguments.report, 'w') as handle:
+        json.dump(report, handle, indent=1)
+    print(f'eco_cone: {len(registers)} changed register or output pins: {", ".join(registers[:10])}')
+    print(f'eco_cone: {len(changed)} load pins of the layout moved: {", ".join(changed[:10])}')
+    print(f'eco_cone: {len(gates)} new gates, {len(inputs)} inputs from the layout')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
