@@ -51,8 +51,15 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/% | model-tool
 PYTHON          ?= python3
 LINE_RATE_FLAGS ?=
 
-.PHONY: line-rate
+LINE_RATE_LAGS  ?= 0-542
+
+.PHONY: line-rate line-rate-sweep
 
 line-rate:
 	@mkdir -p $(MODEL_DIR)
 	$(PYTHON) model/line_rate.py --jobs $(MODEL_THREADS) $(LINE_RATE_FLAGS) --output $(MODEL_DIR)/line_rate.txt
+
+# Fails when the rule of release 1.5 misses line rate or passes 66 pages
+line-rate-sweep:
+	@mkdir -p $(MODEL_DIR)
+	$(PYTHON) model/line_rate.py --jobs $(MODEL_THREADS) --sweep-lags $(LINE_RATE_LAGS) $(LINE_RATE_FLAGS) --output $(MODEL_DIR)/line_rate_sweep.txt
