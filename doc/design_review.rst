@@ -824,5 +824,141 @@ network. The findings below were made. Results are those of the runs named.
        case at those phases, which the locked testbench does not have.
      - Cycle model, ``make line-rate`` with ``--lag`` over 0 to 540 line
        cycles (run 028).
-     - open: 98% to 100% in the model; the bench's cases give 100% (run
-       023, and the release run of 1.4)
+     - open in release 1.4: 98% to 100% in the model; the bench's cases
+       give 100% (run 023, and the release run of 1.4). Fixed by the cut rule
+       of release 1.5 (section 9)
+
+9  Findings on the cut rule change (release 1.5)
+=================================================
+
+The plan of release 1.5 fixes DR29 in the sequence unit's cut start, as a
+metal-only change of the release 1.4 layout. It was read once against the
+requirements, the Specification (sections 3, 5.4, 11.1, 11.6 and 13), the
+sequence unit's RTL, the locked testbench, the proof scripts and the
+records of runs 017, 018, 028 and 032, before any run. Its basis was found
+sound in five points. The line FIFO count of 12 holds while a cut cannot
+hold a header and one descriptor runs at a time. The end word waits about
+17 line cycles against the bound of 32. A frame rolled back while a cut is
+wanted is checked again by the entry condition at the start. About 25 spare
+flip-flops, 30 XOR or XNOR cells and 20 two-input gates lie near the
+sequence unit. Power has about 4 mW of room. The findings below were made,
+the last one after the plan. Results are those of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run
+     - Result
+   * - DR30
+     - Port B 5 line cycles behind port A, maximum frames. Cut 1 (port A's
+       chain) starts at a+4, and its acceptance loads the guard of 4
+       cycles, so nothing starts before a+13. Port B's chain is a
+       candidate at about a+9, port A's header is open from a+10 to a+15
+       and port B's from a+16 to its lookup at about a+21. The second chain
+       cannot be cut before its next frame is in flight even with no
+       spacing, and at equal phases both headers are open from a+10 to
+       a+16. Run 028 stepped the phase by 5, so lags 1 to 4 were never run.
+     - high
+     - The spacing, the open-header condition, the guard after an accepted
+       segment and a frame end that cuts its own chain are named as what
+       may give way. The cycle model shows the second cut's start cycle at
+       every phase from 0 to 540 in steps of one, at both sampling phases
+       of the pointers, before any RTL.
+     - ``make line-rate`` at step 1 with the new rule and with the rule of
+       release 1.4; the directed cut-pair case at the low end and at equal
+       phases.
+     - pass: the open-header condition, the held-end-word condition and the
+       spacing gave way, the guard after an accepted segment went from 4
+       to 2 cycles, and at close frame ends a frame end no longer cuts its
+       own chain (Specification, section 5.4). 100% and at most 66 pages
+       at every lag and both phases (run 035); the cut-pair case at 37
+       offsets, 0 and 1 to 5 included (run 036)
+   * - DR31
+     - A bound on a wanted cut's wait "in every pattern" fires in the
+       locked header-stall trials, which stall the host with final
+       descriptors queued: ``desc_start`` needs no request pending, the
+       host sender takes at most two, and final descriptors go first, so a
+       wanted cut waits about a frame time there.
+     - medium
+     - The bound is counted over the cycles in which only frames hold the
+       cut (no descriptor pending, under way or refused), with a separate
+       bound on the final descriptors that may go ahead of a waiting cut.
+       Both are RTL assertions, checked in every bench run.
+     - The assertions in every locked bench run and in the new cases; the
+       starvation case with one-frame minimum sequences.
+     - pass: 48 cycles and one final descriptor (Specification, section
+       5.4); quiet in the 12 locked runs and both new cases on the RTL of
+       release 1.5, and seen to fire with the bounds set to 0 (run 036)
+   * - DR32
+     - A spare ``dfrbpq_1`` has its clock tied low, its reset tied inactive
+       and no scan input. Clocking it needs a leaf that already drives 8
+       sinks or a new leaf fed by a trunk net off Metal4 and Metal5, its
+       reset must join a kept reset tree leaf, and it would sit outside the
+       scan chains. The mapping scripts of release 1.2 stop on a register
+       the layout lacks, and were removed from the flow after release 1.2.
+     - high
+     - The rule keeps its state in registers that the layout of release
+       1.4 has and changes only their next-state logic. The mapping scripts
+       come back from the commit of release 1.2. A rule that needs new
+       state goes in as an all-layer ECO, with its registers scanned,
+       clocked and reset like the others.
+     - The ECO's equivalence and RTL checks; the scan shift through every
+       chain of the ECO netlist.
+     - open: the rule's three new state bits (``cut_turn``, ``end_held``,
+       ``end_guard``) are planned on the flops of ``segment_guard[2]``,
+       ``header_open`` and ``cut_spacing[1:0]``, which the new rule no
+       longer uses (Specification, section 17.2). The mapping scripts came
+       back but stop short of spares (run 037), so no ECO netlist exists
+   * - DR33
+     - The locked bench already has the twelve runs that the sign-off
+       command allows, dispatched by the locked top, so the new cases can
+       only be an extra bench, which counts for coverage and mutants but
+       not at a release, and a goal on their figure would be missing there.
+     - medium
+     - The new cases run as a check of the project's own in ``make
+       signoff``, failing below 100% or above the stated bounds, and also as
+       an extra bench for coverage and mutants.
+     - The own check seen to fail on the RTL of release 1.4; the release
+       run.
+     - pass on the RTL: both cases fail on release 1.4 and pass on 1.5 (run
+       036)
+   * - DR34
+     - The frozen start and the mask comparison use a rebuild of release
+       1.4, which repeats the release layout only at its pinned thread
+       counts. A different rebuild passes the frozen check against itself
+       while the edit lands on base layers that differ from the masks. The
+       plan also moved ``rtl/`` to release 1.5, where the requirements keep
+       an ECO's frozen RTL and scripts as they are.
+     - high
+     - ``rtl/``, ``tb/`` and the flow stay at release 1.4, the change is a
+       patch in ``eco/`` applied to a copy, and the ECO stage stops unless
+       the rebuilt final DEF is the file of release 1.4 (sha256
+       05a107ab...) at the pinned thread count.
+     - The hash check in the ECO stage, seen to stop on a changed start;
+       the frozen check of the release run.
+     - partly: ``rtl/``, ``tb/`` and the flow are those of release 1.4; the
+       hash check passes on the release DEF and stops on a copy with one
+       component moved (run 037); the frozen check of the change is open,
+       since no layout of it exists
+   * - DR35
+     - Found after the plan, in the budget of the Specification, section
+       11.1, taken over three frames. Release 1.5 has no spacing, and its
+       end guard keeps row writes only off the end words of two frames in
+       a row of one port. Row writes on the end words of frames k and k+2
+       of port A, all three frames of two payload words and port B winning
+       every meeting in all three, leave the W5 of frame k+3 4.65 core
+       cycles in the FIFO, and a long frame k+3 commits at a count of 13,
+       against 12 with the spacing of release 1.4.
+     - medium
+     - None yet. A count of 13 still meets the RTL assertion (below 14) and
+       ``DATA_LEVEL_LIMIT``, with no word to spare. An end guard over two
+       frames gave 10 failing runs (line rate or descriptor length) in a
+       sweep of the cycle model outside the project.
+     - Section 11.1; the level probes of the bench.
+     - open: the bench measures at most 10 (runs 023 and 036)
+

@@ -410,11 +410,17 @@ that is part filled stays as the first page of the entry's chain, and the
 start offset of the entry moves on by 64 bytes for each page cut. The cut
 pages go out in a segment descriptor (``last`` low), and ``D`` grows by their
 number. Cuts are made one at a time and the condition is tested again after
-each. A cut starts at least 64 core cycles after the previous one, so a
-segment that is wanted sooner waits up to 63 core cycles, and longer where
-its entry has a frame in flight by then, until that frame ends. A cut also
-waits while either port is inside a frame header or holds the end of a
-frame (section 3.7 gives both waits).
+each. From release 1.5 a cut gives way to every header, and it waits while
+a final descriptor that may go first is sent, for 2 core cycles after each
+frame end and each segment, and while a port carries the frame after one
+whose end a cut delayed. A wanted cut is made within 48 core cycles of the
+cycles in which only frames hold it, and at most one final descriptor is
+sent ahead of it. Where its entry has a frame in flight by then, the cut
+waits until that frame ends (section 3.7 gives the waits).
+
+Releases 1.3 and 1.4 start a cut at least 64 core cycles after the
+previous one, and not while either port is inside a frame header or holds
+the end of a frame.
 
 Release 1.1 cut a segment when ``(F - R) + D < 33``. The two rules agree
 while no credit is withheld. With withheld credits the rule of release 1.1
@@ -459,35 +465,50 @@ enough, because pages that the host holds back cannot back credits (section
 core cycles of one frame on each port, 86% of the read port. The line rate
 that the cycle model of the block gives for both ports sending back to back,
 in sequences of 1 to 16 frames, is given below for three kinds of host
-service (run 028). Port B started 0 to 540 line cycles after port A, and
-each figure is the lowest over those phases.
+service (runs 028 and 035). For releases 1.2 to 1.4 port B started 0 to 540
+line cycles after port A, in steps of 5 and 10, and each figure is the
+lowest over those phases. For release 1.5 the first kind of host was run
+at every phase from 0 to 542 line cycles at both sampling phases of the
+FIFO pointers, and the other two with the ports in step only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Frames and host service
      - Release 1.2
-     - Release 1.3
+     - Releases 1.3 and 1.4
+     - Release 1.5
    * - Minimum frames (no payload), any of the three kinds of host service
        below
+     - 100%
      - 100%
      - 100%
    * - Maximum frames, every descriptor taken as soon as it is offered, one
        read every cycle, each page returned once read
      - 100%
      - 98% to 100%
+     - 100%
    * - Maximum frames, every page of a descriptor read before the next
        descriptor is taken, each page returned once read
      - 86% to 87%
      - 84% to 87%
+     - 86% to 87% (in step)
    * - Maximum frames, every page of a descriptor read before the next
        descriptor is taken, the pages returned once the whole descriptor is
        read
      - 77% to 79%
      - 70% to 79%
+     - 77% to 79% (in step)
 
-The first kind is the host of the testbench. With release 1.3 it keeps line
+The first kind is the host of the testbench. With release 1.5 it keeps line
+rate at every phase of the two ports, and no descriptor holds more than two
+maximum frames of one port (66 pages). Where the frame ends of the two
+ports fall within a few cycles of each other, only one chain is cut at that
+pair and the other at the next, so descriptors alternate between one and
+two frames.
+
+With releases 1.3 and 1.4 the host of the testbench keeps line
 rate with the ports in step and with frame ends more than about 55 line
 cycles apart. In between (port B 5 to 50 line cycles behind port A, or 13 to
 43 ahead of it, in the phases tried) the trigger wants both chains cut
@@ -506,8 +527,8 @@ in 11 cycles. The host then sets the line rate, and the spacing of release
 take each descriptor as soon as it is offered, read a word every cycle and
 return each page as soon as it has read it.
 
-Besides the spacing, a wanted cut waits while a header is open or an end
-word is held on either port (section 3.5). The hold of a cut counts the
+In releases 1.3 and 1.4, besides the spacing, a wanted cut waits while a
+header is open or an end word is held on either port (section 3.5). The hold of a cut counts the
 cycles of its wait in which no other descriptor was under way or pending
 and the spacing had run out, so that only the frames kept it back: open
 headers, held end words, frame ends and lookups in the slot, and the 2
@@ -540,6 +561,10 @@ B 10 line cycles behind port A, hold the cut for as long as they arrive: in
 sequence's end. Headers and end words held it in 1,138 of those cycles, and
 the final descriptors of the one-frame sequences took the cycles between
 them. Minimum frames take no pages, so line rate is kept while the cut waits.
+With release 1.5 the hold is at most 4 core cycles in every case above and
+at every phase, with or without the end state, and at most 2 where one port
+sends one-frame sequences of minimum frames against long sequences of
+maximum frames on the other (run 035).
 
 A descriptor holds at most the committed chain of one entry. A segment is
 cut once the open chains hold more than 25 committed pages, and a maximum
@@ -547,8 +572,8 @@ frame adds at most 33 pages, so a chain that is cut at the frame end that
 takes it past 25 pages holds at most 58 pages. A cut that is delayed until
 the entry's next frame has started waits for that frame's end, and the chain
 then holds that frame as well. In the cycle model the largest descriptor is
-66 pages with release 1.2 and 165 pages, five maximum frames, with release
-1.3 and the first kind of host.
+66 pages with releases 1.2 and 1.5 and 165 pages, five maximum frames, with
+releases 1.3 and 1.4 and the first kind of host.
 
 
 4  Descriptor stream

@@ -424,79 +424,79 @@ at 7) would also move the backing of a release, and in the
 interleaved-sequence case of the segment run it would stop port B within
 three frames (Design review, finding DR15).
 
-A cut starts only when three more conditions hold, besides the trigger and
-the entry condition above:
+A cut starts in a cycle in which the trigger wants one, the chosen chain is
+still eligible, the descriptor path is idle (no descriptor in its three row
+stages and none waiting for the host queue), the guard has run out, and no
+frame end is granted and no header waits for its lookup. This is the rule
+of release 1.5. The cut then holds the context SRAM from its row read to
+its row write, and three rules keep it off the line FIFO's read side:
 
-* no header is open on either port (``header_open``, section 3),
-* neither port holds its end word (``ending``, section 3),
-* at least 64 core cycles have passed since the previous cut started. A
-  counter (``cut_spacing``) is loaded with 63 when a cut starts and counts
-  down to 0.
+* A header's lookup request cancels a cut in any of its three row stages.
+  The cut writes nothing and makes no descriptor, the lookup goes ahead,
+  and the cut is tried again once the conditions hold. No frame can
+  therefore start on a chain that is being cut, and no header waits for a
+  cut.
+* The row write of a cut goes ahead of a frame end in its cycle, which then
+  waits 1 cycle, as in every release. No end word waits for more than one
+  row write, since the next cut starts 7 cycles later at the earliest.
+* When a row write has held a port's end word, no cut starts while that
+  port carries its next frame, from the frame's first payload cycle to its
+  frame end (``end_held`` and ``end_guard`` in the RTL). No row write then
+  falls on the end words of two frames in a row of one port.
 
-A segment that is wanted meanwhile waits. A cut holds the context SRAM from
-its row read to its row write, and of those cycles only the row write can
-delay a frame end. What each condition buys is given below. The counts are
-the worst write-side counts of the line FIFO at a commit by the budget of
-section 11.1, with port B winning every meeting that the RTL allows.
+The guard (``segment_guard``) is loaded with 2 at every frame end and at
+every segment descriptor that the host queue accepts, and counts down to 0.
+After a frame end the longest-chain choice needs two cycles to weigh the
+chain that ended, and ``host_pages`` counts an accepted segment one cycle
+after its acceptance, so ``segment_needed`` is up to date two cycles after
+it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 50 28
+Final descriptors go first, but once a final descriptor has started while
+a cut is wanted, the cut goes before any further final until it writes its
+row or is no longer wanted (``cut_turn``). Two bounds follow, and RTL
+assertions check both in every simulation:
 
-   * - Condition
-     - Effect
-     - Worst count without it
-   * - No open header
-     - A cut starts at the latest as W0 leaves the FIFO and has written its
-       row before W5 arrives, so a header waits at most 1 cycle instead of
-       4 (section 3).
-     - 14, no margin
-   * - No end word held
-     - A cut's row write delays a frame end only if the end word reached
-       the head after the cut started, and by 1 cycle. An end word that
-       already waits for the packer's write is not held further.
-     - 12, unchanged
-   * - Spacing of 64 cycles
-     - At most one row write falls on the end words of any three
-       consecutive frames of one port, and the cut rate stays far below
-       what the store can take.
-     - 12, unchanged
+* A wanted cut writes its row within 48 core cycles, counted over the cycles
+  in which only frames hold it: no descriptor pending, under way or refused
+  by the host, no final allowed to go first, and no end guard running.
+* At most one final descriptor goes ahead of a waiting cut.
 
-The open-header condition alone gives the margin of section 11.1. The
-other two conditions do not change the worst count, because a row write
-that meets an end word can only move the frame end by the 1 cycle that the
-packer's lost write port would otherwise take. They bound the end word's
-wait at 4 cycles from the head of the FIFO (section 11.6), and keep a run
-of short frames from meeting a row write at every frame end.
+The first bound is an estimate, not a proof. Only a frame end (the cycle of
+its grant and the 2 guard cycles after it) and a header's lookup request
+(the cycle of the request, and any cut started in the 3 cycles before it)
+hold a cut in those cycles. Each frame of a port has one of each, at least
+4 cycles apart, and at line rate a port's frames follow at least 16.9 core
+cycles apart, so each port leaves free cycles in every frame period that the
+other port's runs cannot all cover. Where the line FIFO holds a backlog,
+frames are read faster, but a backlog of at most 12 words holds less than
+two minimum frames. The bound of 48 cycles takes two periods of backlog and
+one at line rate. The cycle model gives at most 4 cycles and the directed
+cases at most 2 (runs 035 and 036).
 
-The window for the spacing is set by short frames. A row write can delay an
-end word only if its cut starts in the 2 cycles before the end word reaches
-the head. With frames of one or two payload words back to back, the end
-words of one port reach the head 18 to 20 core cycles apart, so a spacing of
-64, the power of two above three such frames and a 6-bit counter, lets a
-row write fall on at most one end word in three.
+With maximum frames on both ports the trigger wants the chains of both
+ports cut at every pair of frame ends. Where the two frame ends fall more
+than a few cycles apart both are cut, one after the other. Where they fall
+closer, only one fits before the next lookups, the longest-chain choice
+then cuts the other chain at the next pair, and no descriptor grows past
+two frames of one port (66 pages). The cycle model gives 100% of line rate
+and descriptors of at most 66 pages at every phase of the two ports from 0
+to 542 line cycles and at both sampling phases of the FIFO pointers, where
+the rule of releases 1.3 and 1.4 gives 98% and up to 165 pages (run 035).
+The directed cases give 100% and 66 pages on the RTL of release 1.5, and
+97% and 165 pages on that of release 1.4 (run 036). The change and its
+reasons are given in section 17.
 
-With maximum frames on both ports the trigger wants about one cut per frame
-of each port, because each frame end cuts the longest chain (section 11.6).
-That is two cuts in the 611 core cycles (5.1 us) of a frame, against the
-nine that the spacing allows. The workload and the long-sequence case of
-the testbench give 100% of line rate (run 023).
-
-The rule can still cost line rate where the two ports' frame ends fall
-close together. The cycle model of the rule (run 028) wants both chains cut
-within a few cycles when port B runs 5 to 50 line cycles behind port A, or
-13 to 43 ahead. The spacing holds the second cut, its entry's next frame is
-in flight by the time the spacing runs out, and the chain is cut only after
-that frame ends. With maximum frames and the testbench's host the model
-then gives 98% of line rate and descriptors of up to 165 pages, against
-100% and 66 pages with the trigger of release 1.2. Open headers and held
-end words hold a wanted cut for at most 9 core cycles with maximum frames
-and 6 with minimum frames in the model. With the end state that the RTL
-adds before an end word, minimum frames give 24, and one-frame sequences of
-minimum frames can hold the cut for as long as they arrive, which costs no
-line rate since such frames take no pages (Interface, section 3.7). These
-are model figures. The testbench has no case at those phases, and the
-finding stands open in the design review (DR29).
+Releases 1.3 and 1.4, whose RTL ``rtl/`` holds, start a cut only when three
+more conditions hold: no header is open on either port (``header_open``), no
+port holds its end word (``ending``), and at least 64 core cycles have
+passed since the previous cut started (``cut_spacing``). Their guard after
+an accepted segment is 4 cycles, final descriptors always go first, and
+lookups wait for a cut from its row read to its row write. Those conditions
+gave the margin of section 11.1 with the header waiting at most 1 cycle.
+With maximum frames and the ports' frame ends 5 to 50 line cycles apart,
+they hold the second cut until its chain's next frame is in flight, and
+one-frame sequences of minimum frames can hold a wanted cut for as long as
+they arrive (Design review, DR29).
 
 5.5  Exchange table
 -------------------
@@ -977,8 +977,10 @@ r+14           End word taken                                              W0
 r+15 to r+19   W0 to W4 of the next frame taken                            W1 to W5
 =============  ==========================================================  ==========
 
-The cut may start in ``r+9`` because no header is open and the end word
-reaches the head only in ``r+10``. The pair slot's word of ``r+10`` cannot
+The cut may start in ``r+9``. With the rule of release 1.5 it could also
+start in ``r+10`` or ``r+11`` and write its row in ``r+13`` or ``r+14``,
+which moves port B's frame end or its own write into the other cycle and
+gives the same wait. The pair slot's word of ``r+10`` cannot
 lose the write port again, since port A lost the meeting of ``r+7`` and
 port B's pair slot was written then, so the end word waits 4 cycles at the
 head in all. A first frame of one payload word has its end word taken in
@@ -989,9 +991,11 @@ stays
 ``D = 3 x 8.368 + 20 x 8.368 - 17 x 9.411 = 32.5 ns``
 
 in the FIFO, 3.88 core cycles. The second frame, a long one, then has the
-pauses of the first table, and its P2 is loaded 10 cycles after its W5. A
-cut of the first frame keeps any other cut 64 cycles away (section 5.4),
-and none could add to those pauses anyway. The cases are compared below.
+pauses of the first table, and its P2 is loaded 10 cycles after its W5. No
+cut can add to those pauses (section 5.4). The end guard of release 1.5
+keeps a row write off the end word of the frame before the first one, and
+the spacing of releases 1.3 and 1.4 kept any other cut 64 cycles away. The
+cases are compared below.
 Every payload word more in the first frame adds a core cycle of reads and a
 line cycle of writes, so longer first frames come out lower.
 
@@ -1005,7 +1009,8 @@ Header wait of 4 cycles, cut at the long frame's W5    ``16 Tc - 3 Tl``       10
 =====================================================  =====================  ========  ===========  =====
 
 ``Tc`` is the core period and ``Tl`` the line period. The last row is the
-header-stall fix without the present cut rule, and is kept for comparison.
+header-stall fix without the cut rules of section 5.4, and is kept for
+comparison.
 The Interface states no clock tolerance. With the 100 ppm of 4GFC on
 ``line_clk``, and the same taken for ``core_clk`` in the opposite direction,
 ``D / Tl`` grows by less than 0.01 line cycles, which leaves every count
@@ -1017,7 +1022,23 @@ holds with one word to spare. The worst case needs port B to win the
 header slot, the page bus, the write port and the frame
 end against port A at the cycles of the tables, and a cut to start in the
 one cycle given. The directed cases of the segment run measure a level of
-at most 8 in case DR20 and 10 in case DR22 (run 023).
+at most 8 in case DR20 and 10 in case DR22 (run 023), on the RTL of
+release 1.5 as well (run 036).
+
+The same method taken over three frames gives more with the rule of
+release 1.5. A frame of two payload words that loses every meeting and has
+no row write on its end word reads in 19 core cycles, against the 19.12
+that its 17 line cycles take to write, so it takes back only 0.12 core
+cycles of a backlog. If a row write falls on the end words of frames ``k``
+and ``k + 2`` of port A, both of two payload words, and frame ``k + 1``
+between them is of two payload words too, with port B winning every meeting
+in all three, the W5 of frame ``k + 3`` stays 4.65 core cycles in the FIFO,
+and a long frame ``k + 3`` commits at a count of 13. The end guard rules out
+row writes on frames ``k`` and ``k + 1``, but not on ``k`` and ``k + 2``.
+The spacing of releases 1.3 and 1.4 kept such row writes four frames apart,
+which gives 4.41 cycles and 12. A count of 13 still meets the RTL assertion
+and ``DATA_LEVEL_LIMIT``, with no word to spare, and the finding stands
+open in the design review (DR35).
 
 From ``r+10`` of a long frame the read side takes one word a cycle against
 one word a line cycle, and loses a cycle only where its pair slot meets
@@ -2030,3 +2051,124 @@ Reset                  Pins   Depth  Buffers  Longest leaf wire (um)
 Over every reset, sign-off gave in run 031 a recovery slack of 4.876 ns at
 the slow corner and a removal slack of 1.059 ns at the slow corner and
 0.391 ns at the fast corner, against 2.62 and 0.26 ns in release 1.3.
+
+
+17  Release 1.5: cut rule
+=========================
+
+17.1  Change
+------------
+
+Release 1.5 changes when a segment cut starts (section 5.4), so that both
+chains of a pair of frame ends are cut with maximum frames on both ports at
+any phase, and a wanted cut waits a bounded time while short frames arrive
+(Design review, DR29 and DR30). Nothing else changes. The base layers of
+release 1.4 are the chip's masks, so the change is made as an ECO of its
+layout: ``rtl/``, ``tb/`` and the flow stay those of release 1.4 and still
+build it, and the change is the patch ``eco/cut_rule.patch``, which make
+applies to a copy of the RTL, the testbench and the proof files. The
+conditions of release 1.4 and what took their place are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Condition of release 1.4
+     - What it bought
+     - Release 1.5
+   * - No header open on either port
+     - A header waits at most 1 cycle, since a cut started before W0 has
+       written its row before W5 arrives.
+     - Removed. A lookup request cancels a cut in its three row stages,
+       so a header never waits for a cut.
+   * - No end word held
+     - A row write delays an end word only if the end word reached the
+       head after the cut started, by 1 cycle.
+     - Removed. A row write still delays an end word by 1 cycle at most,
+       and the end word's wait from the head stays at 4 cycles (pair slot,
+       end state, row write, other port's frame end).
+   * - 64 cycles between cut starts
+     - At most one row write on the end words of any three frames in a row
+       of one port.
+     - Replaced by the end guard: no row write on the end words of two
+       frames in a row of one port (section 11.1, and DR35 for three).
+   * - Guard of 4 cycles after an accepted segment
+     - ``segment_needed`` and the longest-chain choice up to date before
+       the next cut.
+     - 2 cycles, which is enough for both (section 5.4).
+   * - Final descriptors always first
+     - Sequences end without delay.
+     - At most one final descriptor goes ahead of a wanted cut.
+
+17.2  State
+-----------
+
+A metal-only change cannot add a register: a spare flip-flop has no clock,
+no reset and no scan path. The rule needs three new state bits, and the
+layout of release 1.4 has flip-flops that the new rule leaves without use,
+so each new bit takes one of them. The RTL of release 1.5 names the bits
+by their function, and the layout would keep the instance names of release
+1.4, as given in the following table. The equivalence and RTL checks of
+sign-off match renamed registers, but the mapping scripts of section 17.4
+match them by name and have no map for these three yet.
+
+=====================  =========================  ===========================
+RTL of release 1.5     Flip-flop of release 1.4   Function
+=====================  =========================  ===========================
+``cut_turn``           ``segment_guard[2]``       a final went ahead of the cut
+``end_held[1:0]``      ``header_open[1:0]``       a row write held the port's
+                                                  end word
+``end_guard[1:0]``     ``cut_spacing[1:0]``       the port carries the next
+                                                  frame, so no cut starts
+=====================  =========================  ===========================
+
+``cut_spacing[5:2]`` is no longer read. ``segment_guard[1:0]`` keeps its
+function with the new load value.
+
+17.3  Verification
+------------------
+
+The locked testbench runs unchanged on the patched copy, with the RTL
+assertions of the two bounds of section 5.4 and of a header that never
+waits for a cut. Two directed cases of an extra bench top
+(``fcrx_cut_tb``), which the patch adds, run a pair of maximum-frame
+streams at 37 phases of port B against port A (``cut_pair``, with
+``FIGURE cut_pair_line_rate_pct`` and the largest descriptor in pages), and
+long sequences of maximum frames on port A against one-frame sequences of
+minimum frames on port B (``cut_starve``). Each fails below 100% of line
+rate or above 66 pages. The header-stall proof runs on the patched
+sequence unit, and its bad input for release 1.5 is the unit with the cut
+no longer cancelled by a lookup request (run 036).
+
+17.4  Layout
+------------
+
+The ECO stage starts from the final database of release 1.4 as make builds
+it, and stops unless its final DEF has the sha256 of the release
+(``05a107ab...``, ``make cut-start-check``). The mapping of release 1.2
+compares the final netlist of release 1.4 with the synthesized netlist of
+the patched copy by random simulation, builds the logic of every changed
+register back to nets that the layout has, and maps it onto the free spare
+cells nearest the sequence unit (``make cut-edits``). The stage then wires
+the spares in and routes the changed nets in metal alone
+(``make cut-eco``). The sign-off configuration of the change,
+``signoff/fcrx_cut.toml``, takes the locked limits, the patched copy as the
+design, its synthesized netlist for equivalence, and a frozen table that
+keeps the base layers, ports, pins, pin order and outline of the release
+1.4 DEF.
+
+The metal-only attempt did not fit (run 037). The rule changes two nets
+that fan out widely, ``lookup_valid`` into every entry of the exchange
+table and the FIFO pops, and ``segment_cut`` into every entry. The mapping
+rebuilds that fan-out, 1,519 changed register inputs and 1,387 cells on the
+spare types, where the spares near the sequence unit hold 5 of each type.
+Driving the two nets anew at their source would take about 30 to 50 gates,
+which the mapping does not do. Release 1.5 therefore has no layout yet.
+Neither the metal-only stage with such a mapping nor an all-layer ECO has
+been run, and the masks that would change, the spares used and the
+sign-off of the change are open. ``make gds-compare`` lists the masks that
+change between two GDS files and fails on any change below Metal1 or above
+Metal5 and their vias; it was run on the GDS of release 1.4 against itself
+and against copies changed on Metal3 and on Activ.
+

@@ -331,3 +331,21 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - SIGNOFF PASS (30 checks), lock with the testbench compared, frozen slot 0 changes; ``--release`` SIGNOFF PASS (31); 28.89 mW; 49,210 cells, 57.3%
+   * - 035
+     - 6eebeef
+     - line-rate cycle model with the cut rule of release 1.5, every phase from 0 to 542 line cycles at both sampling phases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 100% and at most 66 pages at every phase with the 1.5 rule; 98% and up to 165 pages with the rule of 1.4
+   * - 036
+     - 9f3e6da
+     - the cut rule of release 1.5 on the patched RTL: locked bench, new cases, header-stall proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 locked runs pass; cut_pair 100% and 66 pages (1.4 RTL: 97%, 165 pages); proof passes, fails without the cancellation

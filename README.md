@@ -18,6 +18,15 @@ through planned buffer trees, laid out again from synthesis for the same
 slot on the chip (Specification, section 16). On the workload the block
 draws 28.89 mW against 37.83 mW for release 1.3, 23.6% less.
 
+Release 1.5, in work, changes when a segment is cut so that both ports keep
+line rate with maximum frames at every phase and no descriptor passes 66
+pages (Specification, sections 5.4 and 17). It is an ECO of the 1.4 layout:
+`rtl/`, `tb/` and the flow stay at release 1.4, and the change is the patch
+`eco/cut_rule.patch`. The rule passes the cycle model at every phase, the
+locked bench and two new cases on the patched RTL, and the header-stall
+proof; the layout change is open (see Releases). **Release 1.5 is not
+signed off; release 1.4 is the signed-off block.**
+
 ![Routed layout of fcrx, release 1.4](doc/fcrx_layout.png)
 
 The picture shows the routed block of release 1.4 (the final DEF of
@@ -115,12 +124,25 @@ again trunks that the router took below Metal4. The testbench is that of
 release 1.3, held by the lock. Release 1.3 stays buildable from its commit.
 
 Open, unchecked or weak, as the run records show them:
-- the cycle model of the cut rule (run 028) gives 98% to 100% of line rate
-  with maximum frames on both ports when their frame ends fall 5 to 50
-  line cycles apart, and descriptors of up to 165 pages, and one-frame
-  sequences of minimum frames can hold a wanted cut for as long as they
-  arrive; these are model figures, the bench has no case at those phases
-  and its lock allows none, and release 1.4 changes no function (DR29);
+- release 1.4 keeps the cut rule of release 1.3, which the cycle model
+  (runs 028 and 035) and the new cut cases on its RTL (run 036) show losing
+  up to 3% of line rate with descriptors of up to 165 pages when the frame
+  ends of the two ports fall 3 to 51 line cycles apart (DR29); release 1.5
+  fixes it in the patch `eco/cut_rule.patch`, verified in the model, the
+  bench and the proof, but without a layout: the metal-only mapping of
+  release 1.2 rebuilds the wide fan-out of `lookup_valid` and
+  `segment_cut` (1,519 changed register inputs, 1,387 cells on spare
+  types) where driving the two nets anew would take about 30 to 50 gates,
+  and neither such a mapping nor an all-layer ECO was run (run 037); the
+  1.5 masks, spares, views, `make drc-extra` on its GDS and its sign-off
+  are open, and `make signoff` builds and signs off release 1.4;
+- the three state bits of the 1.5 rule are planned on flops of the 1.4
+  layout that the rule frees (Specification, section 17.2), and the
+  mapping scripts have no map for renamed registers yet;
+- the line FIFO budget of release 1.5 gives 13 words over three frames
+  where release 1.4's spacing gave 12 (DR35); the 48-cycle bound on a
+  wanted cut's frame-only hold is an estimate with an assertion, not a
+  proof;
 - the sign-off command leaves the kit's extra DRC rules out at this size;
   the project's `make drc-extra` stands in, on 35 overlapping tiles of the
   GDS, and gave 0 markers on the 1.4 GDS, latch-up included (run 033); a
@@ -161,6 +183,24 @@ Open, unchecked or weak, as the run records show them:
   (`scripts/write_port_hold.tcl` reads the views that sign-off reads).
 
 ## Releases
+
+Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 037
+on the working tree of this commit's parents (the patch as committed here);
+release 1.5 has no layout yet, so its layout rows are open.
+
+| Figure | 1.4 (run 034, cf3d16e) | 1.5 (patch, runs 035 to 037) |
+|---|---|---|
+| Cut start | no open header, no held end word, 64 cycles since the last cut, guard 4 after a segment, finals first | a lookup cancels a cut in its row stages; guard 2; one final at most ahead; no cut while a port carries the frame after an end word held by a row write |
+| Line rate, cycle model, maximum frames, every phase 0 to 542, both sampling phases | 98% (lags 3 to 51 and 492 to 540 miss) | 100% at every lag and phase |
+| Largest descriptor, cycle model | 165 pages | 66 pages |
+| Cut-pair case, 37 phases (bench) | 97%, 165 pages: fails | 100%, 66 pages: passes |
+| Starvation case (bench) | 96%, 132 pages, one chain never cut: fails | 100%, 33 pages: passes |
+| Locked bench, workload cycles | 12 runs pass, 8,664 | 12 runs pass, 8,664 |
+| Frame-only hold of a wanted cut; finals ahead | unbounded in the model (one-frame sequences) | at most 48 cycles by assertion (model 4, cases 2); at most 1 |
+| Header wait for a cut; proof | 1 cycle; proven | 0 cycles; proven on the patched unit, fails without the cancellation |
+| Worst line FIFO count by the budget | 12 | 12 over two frames; 13 over three (DR35, open) |
+| Masks changed, spares used | - | open: the metal-only mapping needs 1,387 cells on spare types, 5 of each near the unit (run 037) |
+| Timing, power, DRC, LVS, sign-off | SIGNOFF PASS (30), 28.89 mW | open, no layout |
 
 | Figure | 1.3 | 1.4 |
 |---|---|---|
@@ -221,7 +261,10 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make picture` | the layout picture of this page |
 | `make drc-extra`, `drc-extra-bad` | the kit's extra DRC rules on tiles of the GDS (about 1.5 h on 4 cores, not in CI), and the same refusing a latch-up fault |
 | `make model` | the protocol models (not in CI) |
-| `make line-rate` | the line-rate cycle model with the triggers of releases 1.1 to 1.3 and the host patterns (not in CI) |
+| `make line-rate`, `make line-rate-sweep` | the line-rate cycle model with the rules of releases 1.1 to 1.5 and the host patterns, and the sweep of every phase with the rules of 1.4 and 1.5 (about 15 min on 7 processes; not in CI) |
+| `make cut-src`, `cut-bench-sim`, `cut-cases`, `cut-cases-old`, `cut-proof`, `cut-proof-bad` | release 1.5: the patched copy of `eco/cut_rule.patch`, the locked bench and the cut cases on it, the cut cases on the RTL of release 1.4 (which must fail), and the stall proof on the patched unit and without its cancellation (all in CI as `make cut-ci`) |
+| `make cut-start-check`, `cut-synth`, `cut-edits`, `cut-eco`, `cut-signoff` | release 1.5: the start check against the release 1.4 DEF, the patched netlist, the metal-only mapping (stops short of spares, run 037), the stage and the sign-off of `signoff/fcrx_cut.toml` |
+| `make gds-compare`, `gds-compare-bad` | the masks that change between `GDS_BEFORE` and `GDS_AFTER`, and the same refusing a copy with an added Activ shape |
 | `make gate-rates` | each clock gate's share of enabled cycles in the workload run, with its registers |
 | `make write-port-hold` | the data-store write port's fast-corner hold, pin by pin, on the last sign-off run's parasitics |
 | `make spare-eco`, `spare-eco-gds`, `spare-eco-signoff` | a metal-only change with spare cells on the final layout, its GDS and its sign-off run |
