@@ -80,7 +80,25 @@ patched unit has no ``header_open`` register, so the proof takes every
 header as open, as for the unit of release 1.2. With the line that cancels
 the cut set to 0, the proof fails with a header stall of 2 cycles.
 
-5  Not checked here
+5  Function checks of the sign-off command
+=========================================
+
+``signoff run signoff/fcrx_cut.toml --only design,bench,coverage,mutants -j
+8`` on the patched copy, with the cut cases as its extra bench, took 6 min
+19 s and passed all four checks (SIGNOFF PARTIAL, since the others were left
+out). Coverage by the locked bench alone was 99.9% of lines and 98.0% of
+branches, and mutants 28 of 30 (93.3%), with the two survivors of release
+1.4 (``u_core_reset.stage1`` and ``u_xchg.free_entries``, never reset), and
+100% of the control mutants.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 378 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+6  Not checked here
 ===================
 
 The cases measure line rate per phase from the first frame, so a phase
