@@ -563,9 +563,8 @@ the final descriptors of the one-frame sequences took the cycles between
 them. Minimum frames take no pages, so line rate is kept while the cut waits.
 With release 1.5 the hold is at most 4 core cycles in every case above and
 at every phase, and at most 2 where one port sends one-frame sequences of
-minimum frames against long sequences of maximum frames on the other (run
-035; the sweep with the end state was run before the end guard was added
-to the model, and gave the same holds).
+minimum frames against long sequences of maximum frames on the other, with
+or without the end state (run 035).
 
 A descriptor holds at most the committed chain of one entry. A segment is
 cut once the open chains hold more than 25 committed pages, and a maximum

@@ -36,11 +36,10 @@ changes, on 8 processes of the shared machine (7 for the last sweep).
 
 The end guard, and the turn kept until the row write, were added to the
 model after the first runs of the table below, to follow the RTL of the
-patch. ``make line-rate`` and the sweep without the end state were run
-again with them and give the figures of sections 2 to 4. The sweep with
-the end state (section 5), the failing sweep with a cut wait of 40 and the
-comparison with the experimental form were run before that change and not
-repeated.
+patch. ``make line-rate`` and both sweeps, without and with the end
+state, were run again with them and give the figures of sections 2 to 5.
+The failing sweep with a cut wait of 40 and the comparison with the
+experimental form were run before that change and not repeated.
 
 1  Runs
 =======
@@ -57,7 +56,8 @@ repeated.
      - 17 min 5 s, 28,236 runs (without the end guard); 14 min 28 s at
        ``MODEL_THREADS=7`` with it
    * - The same with ``LINE_RATE_FLAGS=--end-state``
-     - 12 min 25 s, 28,236 runs
+     - 12 min 25 s, 28,236 runs (without the end guard); 17 min 38 s at
+       ``MODEL_THREADS=6`` with it
    * - ``make line-rate MODEL_THREADS=8`` with
        ``LINE_RATE_FLAGS="--sender-credits 4 --trigger 1.5 --host bench --lengths 4"``
      - 1 s, fails as it must
@@ -226,8 +226,8 @@ lags 0 to 14) the rule of release 1.5 holds a cut for 2 or 3 cycles, against
 ============
 
 With ``--end-state`` an end word spends one cycle in the end state before
-it asks for the slot, as in the RTL. This sweep ran without the end guard.
-The rule of release 1.5 then gives the
+it asks for the slot, as in the RTL. The rule of release 1.5 then gives,
+with the end guard as without it, the
 same line rates, largest descriptors, holds, finals ahead and cancelled cuts
 over all lags and phases as without it. Its second cut starts at the same
 cycles from lag 12 on, and at lags 0 to 11 as given below.
@@ -237,7 +237,7 @@ Lag        Rule of release 1.5, end state
 =========  =================================
 0 to 2     none in 42 pairs
 3          10, none in 24 pairs
-4 to 6     10 (10 to 14)
+4 to 6     10 (10 to 17), none in 11 pairs at lag 5
 7 to 11    15 (14 to 16)
 =========  =================================
 
