@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG  := signoff/fcrx.toml
 
-.PHONY: all bench function early ci signoff own-checks model help proof-cone
+.PHONY: all bench function early ci signoff cut-masks own-checks model help proof-cone
 
 all: place
 
@@ -76,6 +76,11 @@ signoff: handoff slot-start
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
+
+# Masks that change from release 1.4 to the ECO of release 1.5; a
+# metal-only change keeps them to Metal1 to Metal5 and their vias
+cut-masks: $(CUT_LAYOUT)/fcrx.gds
+	@$(MAKE) --no-print-directory gds-compare GDS_AFTER=$(CUT_LAYOUT)/fcrx.gds GDS_COMPARE_DIR=$(CUT_DIR)/gds_compare
 
 # Registers in the cone of the header-stall proof's assertions and
 # assumptions, on the proof's own model: the script section of its proof

@@ -7,13 +7,16 @@ import argparse
 import fnmatch
 import itertools
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 
 WIDTH = 8192
 BLOCK = 256
 MASK = (1 << WIDTH) - 1
+STATES = []
 
 # ==============================================================================
 #  Liberty functions
@@ -89,12 +92,94 @@ def read_places(path):
 
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, boundaries=()):
         self.instances = {}
         self.buses = {}
         self.ports = {}
         self.aliases = {}
-        self.read(open(path).read(), cells)
+        self.boundaries = {}
+        text = open(path).read()
+        modules = {}
+        for match in re.finditer(r'(?ms)^\s*module\s+(\\\S+|[\w$]+)(.*?)^\s*endmodule\b', text):
+            modules[plain(match.group(1))] = 'module ' + match.group(1) + match.group(2)
+        if len(modules) <= 1:
+            self.read(text, cells)
+            return
+        self.flatten(modules, cells, set(boundaries))
+
+    def flatten(self, texts, cells, boundaries):
+        """One flat netlist from a top and the modules that it keeps."""
+        modules = {}
+        for name, text in texts.items():
+            module = Netlist.__new__(Netlist)
+            module.instances, module.buses, module.ports, module.aliases = {}, {}, {}, {}
+            module.read(text, cells)
+            modules[name] = module
+        used = {master for module in modules.values() for master, _ in module.instances.values()}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            raise SystemExit(f'eco_cone: no single top among {", ".join(sorted(modules))}')
+        top = modules[tops[0]]
+        self.buses, self.ports = top.buses, top.ports
+
+        def place(module, prefix, connections):
+            def net(bit):
+                if bit.startswith("1'b") or not prefix:
+                    return bit
+                return connections.get(bit, prefix + bit)
+
+            for target, source in module.aliases.items():
+                self.aliases[net(target)] = net(source)
+            for name, (master, pins) in module.instances.items():
+                if master not in modules:
+                    self.instances[prefix + name] = (master, {pin: [net(bit) for bit in bits]
+                                                              for pin, bits in pins.items()})
+                    continue
+                inner = modules[master]
+                mapped = {}
+                directions = {}
+                for pin, bits in pins.items():
+                    for formal, actual in zip(inner.bits(pin), bits):
+                        mapped[formal] = net(actual)
+                        directions[formal] = inner.ports.get(pin, 'wire')
+                if prefix + name in boundaries:
+                    self.boundaries[prefix + name] = {formal: (directions[formal], actual)
+                                                      for formal, actual in mapped.items()}
+                place(inner, prefix + name + '.', mapped)
+
+        place(top, '', {})
+
+    def rename(self, pairs, layout):
+        """Registers of the new netlist named as the layout's flip-flops that hold them."""
+        bases = {}
+        for name in layout.instances:
+            bases.setdefault(name.split('$', 1)[0], []).append(name)
+        for new_base, layout_base in pairs:
+            found = [name for name in self.instances if name.split('$', 1)[0] == new_base]
+            targets = bases.get(layout_base, [])
+            if len(found) != 1 or len(targets) != 1:
+                raise SystemExit(f'eco_cone: rename {new_base} to {layout_base}: '
+                                 f'{len(found)} registers in the new netlist, {len(targets)} in the layout')
+            if targets[0] in self.instances:
+                raise SystemExit(f'eco_cone: rename {new_base}: {targets[0]} is still in the new netlist')
+            self.instances[targets[0]] = self.instances.pop(found[0])
+
+    def match_names(self, layout, cells):
+        """Registers named as the layout's where only the suffix of the cell kind differs."""
+        def registers(netlist):
+            return [name for name, (master, _) in netlist.instances.items()
+                    if '$' in name and cells.get(master, {}).get('state')]
+
+        bases = {}
+        for name in registers(layout):
+            bases.setdefault(name.split('$', 1)[0], []).append(name)
+        renamed = 0
+        for name in [name for name in registers(self) if name not in layout.instances]:
+            targets = bases.get(name.split('$', 1)[0], [])
+            if len(targets) == 1 and targets[0] not in self.instances:
+                self.instances[targets[0]] = self.instances.pop(name)
+                renamed += 1
+        return renamed
 
     def bits(self, expression):
         expression = expression.strip()
@@ -298,6 +383,20 @@ class Model:
         self.values = {}
 
 
+    def add_gate(self, name, master, pin, net):
+        """A one-input gate of the library on a net, for logic that neither netlist has."""
+        cell = self.cells[master]
+        output = next(iter(cell['outputs']))
+        wire = f'{name}_{output}'
+        self.netlist.instances[name] = (master, {pin: [net], output: [wire]})
+        function = cell['outputs'][output]
+        key = (master, output)
+        if key not in self.functions:
+            self.functions[key] = (compile_function(function, [pin]), [pin])
+        self.drivers[wire] = ('gate', name, output)
+        self.sinks.setdefault(net, []).append((name, pin))
+        return wire
+
     def source_value(self, key):
         """Random bits, in blocks of their own bias for each source.
 
@@ -318,6 +417,11 @@ class Model:
                     other = generator.getrandbits(BLOCK)
                     bits = bits | other if ones else bits & other
             value |= bits << (block * BLOCK)
+
+        # Start states of counterexamples take the first patterns
+        for index, state in enumerate(STATES):
+            if key in state:
+                value = (value & ~(1 << index)) | (state[key] << index)
         return value
 
     def value(self, net):
@@ -401,6 +505,165 @@ def sink_pins(netlist, cells):
         if direction == 'output':
             sinks[f'port/{bit}'] = bit
     return sinks
+
+
+# ==============================================================================
+#  Proofs
+# ==============================================================================
+
+
+class Term:
+    """A Boolean term in SMT-LIB, built by the operators of a Liberty function."""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term(f'(and {self.text} {other.text})')
+
+    def __or__(self, other):
+        return Term(f'(or {self.text} {other.text})')
+
+    def __xor__(self, other):
+        return Term(f'(xor {self.text} {other.text})')
+
+    def __invert__(self):
+        return Term(f'(not {self.text})')
+
+
+class Prover:
+    """Equalities of nets proved by a SAT solver, with the start states of
+    counterexamples. Register outputs and ports are free, as in the random
+    simulation, so a proof holds in every start state."""
+
+    def __init__(self, cells, held):
+        self.process = subprocess.Popen(['z3', '-in', '-smt2'], stdin=subprocess.PIPE,
+                                        stdout=subprocess.PIPE, text=True)
+        self.cells = cells
+        self.held = held
+        self.symbols = {}
+        self.sources = {}
+        self.functions = {}
+        self.proofs = 0
+        self.send('(set-option :produce-models true)')
+        self.send('(set-option :timeout 60000)')
+
+    def send(self, text):
+        self.process.stdin.write(text + '\n')
+
+    def ask(self, text):
+        self.send(text)
+        self.send('(echo "eco-end")')
+        self.process.stdin.flush()
+        lines = []
+        while True:
+            line = self.process.stdout.readline()
+            if not line:
+                raise SystemExit('eco_cone: the SAT solver stopped')
+            if line.strip() == 'eco-end':
+                return ' '.join(lines)
+            lines.append(line.strip())
+
+    def source(self, key):
+        if key in self.held:
+            return 'true' if self.held[key] else 'false'
+        if key not in self.sources:
+            self.sources[key] = f's{len(self.sources)}'
+            self.send(f'(declare-const {self.sources[key]} Bool)')
+        return self.sources[key]
+
+    def function(self, master, pin):
+        if (master, pin) not in self.functions:
+            function = self.cells[master]['outputs'][pin]
+            inputs = [name for name in self.cells[master]['inputs'] if re.search(r'\b' + name + r'\b', function)]
+            expression = function.replace('!', '~').replace('*', '&').replace('+', '|')
+            for constant, value in (('0', 'ZERO'), ('1', 'ONE')):
+                expression = re.sub(r'(?<![\w\]])' + constant + r'(?![\w\[])', value, expression)
+            self.functions[(master, pin)] = (eval(f'lambda {", ".join(inputs)}: {expression}',
+                                                  {'ZERO': Term('false'), 'ONE': Term('true')}), inputs)
+        return self.functions[(master, pin)]
+
+    def net(self, tag, model, net, loads=None, after=None, base=None):
+        """Symbol of a net of a model. Under loads, the given input pins
+        read other symbols, and nets outside after are those of base."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (tag, current)
+            if key in self.symbols:
+                stack.pop()
+                continue
+            if after is not None and current not in after:
+                self.symbols[key] = self.net(base, model, current)
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1"):
+                self.symbols[key] = 'true' if current == "1'b1" else 'false'
+                stack.pop()
+                continue
+            if current in model.netlist.aliases:
+                source = model.netlist.aliases[current]
+                if (tag, source) in self.symbols:
+                    self.symbols[key] = self.symbols[(tag, source)]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            driver = model.drivers.get(current)
+            if driver is None:
+                self.symbols[key] = 'false'
+            elif driver[0] in ('port', 'source'):
+                self.symbols[key] = self.source(driver[1])
+            elif driver[0] == 'inverted':
+                self.symbols[key] = f'(not {self.source(driver[1])})'
+            else:
+                _, name, pin = driver
+                master, pins = model.netlist.instances[name]
+                function, inputs = self.function(master, pin)
+                arguments = []
+                missing = []
+                for input_pin in inputs:
+                    if loads and (name, input_pin) in loads:
+                        arguments.append(Term(loads[(name, input_pin)]))
+                    elif input_pin not in pins:
+                        arguments.append(Term('false'))
+                    elif (tag, pins[input_pin][0]) in self.symbols:
+                        arguments.append(Term(self.symbols[(tag, pins[input_pin][0])]))
+                    else:
+                        missing.append(pins[input_pin][0])
+                if missing:
+                    stack.extend(missing)
+                    continue
+                symbol = f'{tag}{len(self.symbols)}'
+                self.send(f'(define-fun {symbol} () Bool {function(*arguments).text})')
+                self.symbols[key] = symbol
+            stack.pop()
+        return self.symbols[(tag, net)]
+
+    def equal(self, pairs):
+        """None where every pair of symbols is equal, else the start state
+        of a counterexample."""
+        if not pairs:
+            return None
+        self.proofs += 1
+        differ = ' '.join(f'(not (= {a} {b}))' for a, b in pairs)
+        answer = self.ask(f'(push 1) (assert (or false {differ})) (check-sat)')
+        if answer == 'unsat':
+            self.send('(pop 1)')
+            return None
+        if answer != 'sat' or not self.sources:
+            self.send('(pop 1)')
+            return {}
+        keys = list(self.sources)
+        state = {}
+        for start in range(0, len(keys), 2000):
+            chunk = keys[start:start + 2000]
+            text = self.ask(f'(get-value ({" ".join(self.sources[key] for key in chunk)}))')
+            values = dict(re.findall(r'\((s\d+) (true|false)\)', text))
+            for key in chunk:
+                state[key] = 1 if values.get(self.sources[key]) == 'true' else 0
+        self.send('(pop 1)')
+        return state
 
 
 # ==============================================================================
@@ -495,7 +758,60 @@ class Patch:
         return set(start) | set(self.cone(start))
 
 
-def entry_points(old, new, old_model, new_model, cells, by_value, old_sinks, new_sinks, changed, rounds):
+def source_moves(old, new, reference, reference_model, old_model, new_model, cells, by_value, drive, prover):
+    """Loads of the layout nets that carry a changed output of a kept module.
+
+    The reference is the old RTL built with the same kept modules, so each
+    output of such a module has its old value there. Every layout net of
+    that value, or of its complement, gives its loads to the new output,
+    except a buffer or inverter whose output is one of those nets too.
+    """
+    seed = []
+    inverters = {}
+    for instance in drive:
+        if instance not in new.boundaries or instance not in reference.boundaries:
+            raise SystemExit(f'eco_cone: no kept instance {instance} in the new and reference netlists')
+        changed = []
+        for formal, (direction, net) in sorted(new.boundaries[instance].items()):
+            if direction != 'output':
+                continue
+            if formal not in reference.boundaries[instance]:
+                raise SystemExit(f'eco_cone: output {instance}/{formal} is not in the reference')
+            value = new_model.value(net)
+            old_value = reference_model.value(reference.boundaries[instance][formal][1])
+            if value == old_value:
+                continue
+            # Only nets proved equal to the old output, or to its complement
+            old_symbol = prover.net('r', reference_model, reference.boundaries[instance][formal][1])
+            equal = [layout_net for layout_net in by_value.get(old_value, [])
+                     if prover.equal([(prover.net('o', old_model, layout_net), old_symbol)]) is None]
+            inverse = [layout_net for layout_net in by_value.get(~old_value & MASK, [])
+                       if prover.equal([(prover.net('o', old_model, layout_net), f'(not {old_symbol})')]) is None]
+            if old_value in (0, MASK) or not (equal or inverse):
+                raise SystemExit(f'eco_cone: output {instance}/{formal} changed and no layout net holds its old value')
+            family = set(equal) | set(inverse)
+            loads = 0
+            for layout_net in equal + inverse:
+                target, target_value = net, value
+                if layout_net in inverse:
+                    if net not in inverters:
+                        inverters[net] = new_model.add_gate(f'eco_not{len(inverters)}', 'sg13g2_inv_1', 'A', net)
+                    target, target_value = inverters[net], ~value & MASK
+                for name, pin in old_model.sinks.get(layout_net, ()):
+                    master, pins = old.instances[name]
+                    cell = cells[master]
+                    follows = (not cell['state'] and len(cell['inputs']) == 1
+                               and any(pins[output][0] in family for output in cell['outputs'] if output in pins))
+                    if not follows:
+                        seed.append(((name, pin), target, target_value))
+                        loads += 1
+            changed.append(f'{formal} ({len(equal)}+{len(inverse)} nets, {loads} loads)')
+        print(f'eco_cone: {instance}: {len(changed)} outputs changed: {", ".join(changed)}')
+    return seed
+
+
+def entry_points(old, new, old_model, new_model, cells, by_value, old_sinks, new_sinks, changed, rounds,
+                 seed=None):
     """Layout nets whose loads take a new net, chosen one at a time by the
     changed sinks that the move puts right, less those that it breaks."""
     patch = Patch(old, old_model, cells, old_sinks)
@@ -594,6 +910,38 @@ def entry_points(old, new, old_model, new_model, cells, by_value, old_sinks, new
         return patch.value(old_sinks[sink])
 
     moves = {}
+
+    def accept(net, moved, result):
+        for load in moved:
+            moves[f'{load[0]}/{load[1]}'] = net
+        patch.moved.update(moved)
+        patch.values.update(result)
+        touched = {sink for changed_net in result for sink in patch.sinks.get(changed_net, ())}
+        touched.update(f'{name}/{pin}' for name, pin in moved)
+        for sink in touched:
+            if sink in wanted:
+                if sink_value(sink) == wanted[sink]:
+                    wrong.discard(sink)
+                else:
+                    wrong.add(sink)
+
+    # Loads of the nets that carry a changed output of a kept module, one at
+    # a time, where the move puts more sinks right than it breaks. Some nets
+    # of the same value stand for other signals of the old RTL (the row write
+    # that still holds a frame end, beside the cut it no longer always is).
+    for _ in range(4):
+        taken = 0
+        for load, net, value in seed or ():
+            if load in patch.moved:
+                continue
+            moved = {load: value}
+            result = patch.evaluate({}, moved)
+            if score(result, moved) > 0:
+                accept(net, moved, result)
+                taken += 1
+        if not taken:
+            break
+        print(f'eco_cone: {taken} loads moved to the new outputs of kept modules, {len(wrong)} sinks left')
     widened = False
     for _ in range(rounds):
         if not wrong:
@@ -630,19 +978,10 @@ def entry_points(old, new, old_model, new_model, cells, by_value, old_sinks, new
             break
         widened = False
         gain, net, layout_net, moved, result = best
-        for load in moved:
-            moves[f'{load[0]}/{load[1]}'] = net
-        patch.moved.update(moved)
-        patch.values.update(result)
-        touched = {sink for changed_net in result for sink in patch.sinks.get(changed_net, ())}
-        touched.update(f'{name}/{pin}' for name, pin in moved)
-        for sink in touched:
-            if sink in wanted:
-                if sink_value(sink) == wanted[sink]:
-                    wrong.discard(sink)
-                else:
-                    wrong.add(sink)
+        accept(net, moved, result)
         print(f'eco_cone: {len(moved)} loads of {layout_net} to {net}: {gain} sinks put right, {len(wrong)} left')
+    for sink in sorted(wrong)[:20]:
+        print(f'eco_cone: {sink} left for new logic')
     return moves, patch, sorted(wrong)
 
 
@@ -664,6 +1003,23 @@ def patched_sinks(old, cells, held, rewires, new_model):
     return model
 
 
+def retry(states, arguments):
+    """The counterexamples join the patterns, and the mapping runs again."""
+    states = [state for state in states if state]
+    if not states or not arguments.states or arguments.tries <= 1:
+        raise SystemExit(f'eco_cone: a proof failed, {len(states)} counterexamples, no run left')
+    kept = json.load(open(arguments.states)) if os.path.exists(arguments.states) else []
+    json.dump(kept + states, open(arguments.states, 'w'))
+    print(f'eco_cone: {len(states)} counterexamples added to {arguments.states}; the mapping runs again', flush=True)
+    command = [sys.executable] + [word for word in sys.argv if not word.startswith('--tries=')]
+    if '--tries' in command:
+        index = command.index('--tries')
+        command[index + 1] = str(arguments.tries - 1)
+    else:
+        command += ['--tries', str(arguments.tries - 1)]
+    os.execv(sys.executable, command)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True, help='netlist of the layout')
@@ -681,7 +1037,26 @@ def main():
                         help='move layout loads where the change enters, not only register inputs')
     parser.add_argument('--rounds', type=int, default=40, help='of the search for entry points')
     parser.add_argument('--report', required=True, help='JSON of registers, inputs and gates')
+    parser.add_argument('--reference', help='the old RTL synthesized as the new netlist, with the same kept modules')
+    parser.add_argument('--drive', default='', help='kept instances whose changed outputs are driven anew at their source')
+    parser.add_argument('--rename', help='file of new register names and the layout flip-flops that hold them')
+    parser.add_argument('--patterns', type=int, default=8192, help='random start states, a multiple of 256')
+    parser.add_argument('--states', help='JSON of counterexample start states, kept and extended by each run')
+    parser.add_argument('--tries', type=int, default=8, help='runs with the counterexamples found')
     arguments = parser.parse_args()
+
+    # Nets are taken as equal when they agree in every pattern, so rare
+    # conditions need many patterns
+    global WIDTH, MASK
+    WIDTH = arguments.patterns
+    MASK = (1 << WIDTH) - 1
+
+    if arguments.states and os.path.exists(arguments.states):
+        STATES.extend(json.load(open(arguments.states)))
+    if len(STATES) > WIDTH // 2:
+        raise SystemExit(f'eco_cone: {len(STATES)} counterexamples, no room among {WIDTH} patterns')
+    if STATES:
+        print(f'eco_cone: {len(STATES)} counterexample start states among the patterns')
 
     cells = read_liberty(arguments.liberty)
     held = {}
@@ -689,10 +1064,18 @@ def main():
         name, value = item.split('=')
         held[name] = int(value)
 
+    drive = [name for name in arguments.drive.split(',') if name]
     old = Netlist(arguments.old, cells)
-    new = Netlist(arguments.new, cells)
+    new = Netlist(arguments.new, cells, drive)
+    if arguments.rename:
+        pairs = [line.split()[:2] for line in open(arguments.rename) if line.strip() and not line.startswith('#')]
+        new.rename(pairs, old)
+        print(f'eco_cone: {len(pairs)} registers of the new netlist take the names of layout flip-flops')
+    if drive:
+        print(f'eco_cone: {new.match_names(old, cells)} registers of the new netlist renamed by their kind')
     old_model = Model(old, cells, held)
     new_model = Model(new, cells, held)
+    prover = Prover(cells, held)
 
     # Registers and other sinks whose input differs
     old_sinks = sink_pins(old, cells)
@@ -726,9 +1109,18 @@ def main():
     moves = {}
     register_sinks = set(changed)
     patched_by_value = by_value
+    loads, later = {}, set()
     if arguments.rewire:
+        seed = {}
+        if drive:
+            if not arguments.reference:
+                raise SystemExit('eco_cone: --drive needs --reference')
+            reference = Netlist(arguments.reference, cells, drive)
+            print(f'eco_cone: {reference.match_names(old, cells)} registers of the reference renamed by their kind')
+            seed = source_moves(old, new, reference, Model(reference, cells, held), old_model, new_model,
+                                cells, by_value, drive, prover)
         moves, patch, wrong = entry_points(old, new, old_model, new_model, cells, by_value,
-                                           old_sinks, new_sinks, changed, arguments.rounds)
+                                           old_sinks, new_sinks, changed, arguments.rounds, seed)
 
         # New logic reads no net after a moved one, so that it makes no loop
         after = patch.after(patch.moved)
@@ -756,6 +1148,30 @@ def main():
             print(f'eco_cone: {sink} still differs with the moved loads')
         if differ:
             raise SystemExit(f'eco_cone: {len(differ)} sinks differ after the moved loads')
+
+        # The same by proof, at every sink after a moved load, with the
+        # moved loads reading the new netlist's nets
+        loads = {}
+        for load, net in rewires.items():
+            name, pin = load.rsplit('/', 1)
+            if name in old.instances:
+                loads[(name, pin)] = prover.net('n', new_model, net)
+        later = patch.after({(name, pin): 0 for name, pin in loads})
+        proved = [sink for sink in sorted(old_sinks) if sink in new_sinks and sink not in rewires
+                  and old_sinks[sink] in later
+                  and not any(fnmatch.fnmatchcase(sink, pattern) for pattern in arguments.ignore.split(','))]
+        failed = []
+        for start in range(0, len(proved), 64):
+            chunk = proved[start:start + 64]
+            pairs = [(prover.net('p', old_model, old_sinks[sink], loads, later, 'o'),
+                      prover.net('n', new_model, new_sinks[sink])) for sink in chunk]
+            state = prover.equal(pairs)
+            if state is not None:
+                failed.append((chunk, state))
+        print(f'eco_cone: {len(proved)} sinks after the moved loads proved in {len(proved) // 64 + 1} groups, '
+              f'{len(failed)} groups failed')
+        if failed:
+            retry([state for _, state in failed], arguments)
         changed = sorted(rewires)
         new_sinks = dict(new_sinks, **rewires)
 
@@ -764,6 +1180,8 @@ def main():
     inputs = {}
     outputs = {}
     pools = {}
+    proven = {}
+    unproved = 0
 
     # Register inputs may take any layout net, moved loads only nets that do
     # not follow a moved one
@@ -790,11 +1208,26 @@ def main():
 
             # A net that is constant under every start state stands for logic
             # that the layout may have built otherwise, so its gates are taken
-            # too rather than any constant net of the layout
+            # too rather than any constant net of the layout. Of the layout
+            # nets of the same value, those proved equal are kept.
             if value in pool and value not in (0, MASK):
-                if pool is by_value or net not in pools:
-                    pools[net] = pool
-                continue
+                if net not in proven:
+                    target = prover.net('n', new_model, net)
+                    found = []
+                    for candidate in pool[value][:12]:
+                        if pool is by_value:
+                            symbol = prover.net('o', old_model, candidate)
+                        else:
+                            symbol = prover.net('p', old_model, candidate, loads, later, 'o')
+                        if prover.equal([(symbol, target)]) is None:
+                            found.append(candidate)
+                    proven[net] = found
+                    if not found:
+                        unproved += 1
+                if proven[net]:
+                    if pool is by_value or net not in pools:
+                        pools[net] = pool
+                    continue
             if driver is None or driver[0] != 'gate':
                 raise SystemExit(f'eco_cone: {net} has no gate driver and no equal in the layout')
             _, name, pin = driver
@@ -851,8 +1284,8 @@ def main():
             elif value in (0, MASK) and driver and driver[0] == 'port':
                 names[net] = resolved
                 inputs[resolved] = [resolved]
-            elif value in pool and value not in (0, MASK) and resolved not in produced:
-                candidates = sorted(pool[value], key=lambda candidate: preference(candidate, value))
+            elif proven.get(resolved) and resolved not in produced:
+                candidates = sorted(proven[resolved], key=lambda candidate: preference(candidate, value))
                 names[net] = candidates[0]
                 inputs[candidates[0]] = candidates
             else:
@@ -863,8 +1296,8 @@ def main():
             net = new.aliases[net]
         value = new_model.value(net)
         pool = pools.get(sink, by_value)
-        if value in pool and value not in (0, MASK) and net not in produced:
-            outputs[sink] = {'net': pool[value][0], 'gates': 0}
+        if proven.get(net) and net not in produced:
+            outputs[sink] = {'net': proven[net][0], 'gates': 0}
         else:
             outputs[sink] = {'net': None}
 
@@ -990,6 +1423,7 @@ def main():
     print(f'eco_cone: {len(registers)} changed register or output pins: {", ".join(registers[:10])}')
     print(f'eco_cone: {len(changed)} load pins of the layout moved: {", ".join(changed[:10])}')
     print(f'eco_cone: {len(gates)} new gates, {len(inputs)} inputs from the layout')
+    print(f'eco_cone: {prover.proofs} proofs, {unproved} nets of a layout value not proved equal')
     return 0
 
 

@@ -27,13 +27,16 @@ plusargs = ["+test=cut_pair", "+test=cut_starve"]
 #  Frozen layout of release 1.4
 # ------------------------------------------------------------------------------
 
-# Metal and vias alone change. The spares that the edit list wires in keep
-# their cells and places, so they are named in the reason and not under
-# except, which fails on a name that matches no change.
+# Metal alone could not hold the change (run 038), so it adds cells. Every
+# cell of release 1.4 keeps its place and master, with the clock tree, the
+# ports, the pin shapes and order and the outline. Fill is placed again
+# around the added cells. The added cells (eco_cut_* and the buffers of
+# their repair) are listed by the ECO stage and named in the reason, since
+# except fails on a name that matches no change.
 [frozen]
 start  = "build/finish/6_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only change of eco/cut_rule.eco on the release 1.4 layout: spare cells of the clusters around u_seq wired into the logic in their own places"
+keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "all-layer ECO of eco/cut_rule.eco on the release 1.4 layout: cells eco_cut_* and their repair buffers added, every cell of release 1.4 locked in its place"
 
 # ------------------------------------------------------------------------------
 #  Goals of release 1.5
