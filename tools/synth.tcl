@@ -64,6 +64,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A metal-only change is mapped with the modules it touches kept apart, so
+# that their ports show where the change leaves them
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 read_rtl -top fcrx {*}$sources
 link_design fcrx
 

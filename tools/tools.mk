@@ -794,7 +794,7 @@ spare-eco-bad:
 .PHONY: spare-eco spare-eco-gds spare-eco-signoff spare-eco-bad
 
 # ------------------------------------------------------------------------------
-#  Release 1.5: cut rule as a metal-only ECO on the release 1.4 layout
+#  Release 1.5: cut rule as an ECO on the release 1.4 layout
 # ------------------------------------------------------------------------------
 
 # The RTL, bench and proofs of release 1.4 stay as they are. The change is a
@@ -815,6 +815,10 @@ CUT_START_V      := $(BUILD)/finish/6_final.v
 CUT_SPARE_LIST   := $(BUILD)/handoff/fcrx_spares.txt
 CUT_LAYOUT       := $(CUT_DIR)/layout
 CUT_CONE         := $(CUT_DIR)/cone
+CUT_BOUNDARY     := $(CUT_DIR)/boundary
+CUT_REGISTERS    := eco/cut_rule_registers.txt
+CUT_KEPT         ?= fcrx_seq
+CUT_DRIVE        ?= u_seq
 CUT_LIBERTY      := $(GRADE_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 CUT_CONFIG       := signoff/fcrx_cut.toml
 
@@ -836,8 +840,8 @@ CUT_VIEWS         = FINAL_DB=$(CUT_LAYOUT)/7_eco.odb FINISH_DIR=$(CUT_DIR)/finis
                     XCHECK_RTL="$(CUT_RTL)" XCHECK_DIR=$(CUT_DIR)/xcheck \
                     CHECK_LEF=$(CUT_DIR)/handoff/fcrx.lef
 
-.PHONY: cut-start-check cut-start-check-bad cut-src cut-synth cut-edits cut-eco cut-gds cut-handoff \
-        cut-own-checks cut-bench-sim cut-probes-bad cut-signoff
+.PHONY: cut-start-check cut-start-check-bad cut-src cut-synth cut-boundary cut-edits cut-spares cut-eco \
+        cut-gds cut-handoff cut-own-checks cut-bench-sim cut-probes-bad cut-signoff
 
 # ------------------------------------------------------------------------------
 #  Start of the change
@@ -908,25 +912,61 @@ $(CUT_DIR)/synth/fcrx.v: $(CUT_DIR)/synth/inputs.sha256
 	$(PYTHON) scripts/count_cells.py $@ > $(CUT_DIR)/synth/cell_count.txt
 
 # ------------------------------------------------------------------------------
-#  Edit list on the spares
+#  Edit list
 # ------------------------------------------------------------------------------
 
-# The new logic: the loads of the layout that must take a new net where the
-# change enters, and the fan-in of every register input that still differs,
-# back to nets that the layout has. The registers that the patched RTL drops
-# (cut_spacing, header_open) stay in the layout with their loads moved away.
-$(CUT_CONE)/cells.eco: $(CUT_DIR)/synth/fcrx.v scripts/eco_cone.py | cut-start-check
+# For the mapping alone, both RTLs are synthesized again with the sequence
+# unit kept as a module, so that each of its outputs has a net of its own.
+# An output whose function changed is then driven anew at its source: the
+# loads of the layout nets that hold its old value move to the new value,
+# one at a time where that puts more register inputs right than it breaks.
+cut-boundary: $(CUT_BOUNDARY)/release_1_4/fcrx.v $(CUT_BOUNDARY)/patched/fcrx.v
+
+$(CUT_BOUNDARY)/release_1_4/inputs.sha256: $(GRADE_DIR)/done FORCE
+	$(call input_hash,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version; echo $(CUT_KEPT))
+
+$(CUT_BOUNDARY)/patched/inputs.sha256: $(CUT_SRC)/design.json $(GRADE_DIR)/done FORCE
+	$(call input_hash,tools/synth.tcl $(CUT_RTL) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version; echo $(CUT_KEPT))
+
+$(CUT_BOUNDARY)/release_1_4/fcrx.v: $(CUT_BOUNDARY)/release_1_4/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_KEEP_MODULES="$(CUT_KEPT)" $(GATESYN) tools/synth.tcl $(@D) $(GRADE_DIR) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(CUT_BOUNDARY)/patched/fcrx.v: $(CUT_BOUNDARY)/patched/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_KEEP_MODULES="$(CUT_KEPT)" $(GATESYN) tools/synth.tcl $(@D) $(GRADE_DIR) $(CUT_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# The new logic as added cells: the moved loads, and the fan-in of every
+# register input that still differs, back to nets that the layout has. The
+# three state bits of the rule take the flip-flops of eco/cut_rule_registers.txt,
+# and the rest of cut_spacing stays in the layout with no load of the rule.
+$(CUT_CONE)/cells.eco: $(CUT_BOUNDARY)/release_1_4/fcrx.v $(CUT_BOUNDARY)/patched/fcrx.v $(CUT_REGISTERS) \
+                       scripts/eco_cone.py | cut-start-check
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_cone.py --old $(CUT_START_V) --def $(CUT_START_DEF) --prefix eco_cut \
-	  --new $< --liberty $(CUT_LIBERTY) --module $(@D)/eco_logic.v --expressions $(@D)/eco_logic_expressions.v \
-	  --cell-edits $@ --report $(@D)/cone.json > $(@D)/cone.log 2>&1 || { cat $(@D)/cone.log; exit 1; }
+	  --new $(CUT_BOUNDARY)/patched/fcrx.v --reference $(CUT_BOUNDARY)/release_1_4/fcrx.v \
+	  --drive $(CUT_DRIVE) --rename $(CUT_REGISTERS) \
+	  --liberty $(CUT_LIBERTY) --module $(@D)/eco_logic.v --expressions $(@D)/eco_logic_expressions.v \
+	  --cell-edits $@ --report $(@D)/cone.json > $(@D)/cone.log 2>&1 || { cut -c1-300 $(@D)/cone.log; exit 1; }
 	@cut -c1-300 $(@D)/cone.log
 
-# The same logic mapped onto the cell types of the spare clusters only, and
-# given the nearest free spares of the clusters around the sequence unit
+# The committed edit list must equal the one made here from the released
+# layout and the patched RTL
+cut-edits: $(CUT_CONE)/cells.eco
+	@if diff -q <(grep -v '^#' $(CUT_EDITS)) <(grep -v '^#' $<) > /dev/null 2>&1; then \
+	  echo "$(CUT_EDITS) equals the list made from the layout"; \
+	else echo "$(CUT_EDITS) differs from $<"; exit 1; fi
+
+# Metal-only form (run 038): the same logic mapped onto the cell types of
+# the spare clusters and given the nearest free spares around the sequence
+# unit. It stops where the free spares cannot hold the logic.
 CUT_SPARE_CELLS = $$(awk '!/^\#/ && $$2 !~ /tie|dfrbp/ {print $$2}' $(CUT_SPARE_LIST) | sort -u)
 CUT_UNIT        ?= u_seq
 CUT_RADIUS_UM   ?= 300
+
+cut-spares: $(CUT_CONE)/spares.eco
 
 $(CUT_CONE)/spares.eco: $(CUT_CONE)/cells.eco scripts/eco_spares.py | cut-start-check
 	@test -f $(CUT_SPARE_LIST) || { echo "no spare list $(CUT_SPARE_LIST)"; exit 1; }
@@ -942,35 +982,29 @@ $(CUT_CONE)/spares.eco: $(CUT_CONE)/cells.eco scripts/eco_spares.py | cut-start-
 	  || { cat $(@D)/spares.log; exit 1; }
 	@cat $(@D)/spares.log
 
-# The committed edit list must equal the one made here from the released
-# layout and the patched netlist
-cut-edits: $(CUT_CONE)/spares.eco
-	@if diff -q <(grep -v '^#' $(CUT_EDITS)) <(grep -v '^#' $<) > /dev/null 2>&1; then \
-	  echo "$(CUT_EDITS) equals the list made from the layout"; \
-	else echo "$(CUT_EDITS) differs from $<"; exit 1; fi
-
 # ------------------------------------------------------------------------------
-#  Metal-only stage and its timing
+#  ECO stage with added cells, and its timing
 # ------------------------------------------------------------------------------
 
 cut-eco: $(CUT_LAYOUT)/7_eco.odb
 
 $(CUT_LAYOUT)/inputs.sha256: FORCE | cut-start-check
 	@test -f $(CUT_START) || { echo "no start database $(CUT_START)"; exit 1; }
-	$(call input_hash,$(CUT_START) $(CUT_EDITS) $(FLOW_COMMON) flow/spare_eco.tcl flow/eco_timing.tcl \
+	$(call input_hash,$(CUT_START) $(CUT_EDITS) $(FLOW_COMMON) flow/cell_eco.tcl flow/eco_timing.tcl \
 	  flow/report.tcl flow/clock_nets.tcl,$(LAYPNR) --version)
 
+# Every cell of the start stays locked in its place, with the clock tree.
 # Wiring faults are compared with the start's as in spare-eco. Flow timing
 # of the moved loads follows: setup at the slow aged corner, hold at the
 # fast one, and the transition, load and fanout limits.
 $(CUT_LAYOUT)/7_eco.odb: $(CUT_LAYOUT)/inputs.sha256
 	$(PNR_ENV) FLOW_DB=$(CUT_START) FLOW_OUTPUT=$(CUT_LAYOUT) ECO_EDITS=$(CUT_EDITS) \
 	  FLOW_ROUTE_OPTIONS="$(SPARE_ROUTE_OPTIONS)" \
-	  $(LAYPNR) -exit flow/spare_eco.tcl > $(CUT_LAYOUT)/spare_eco.log 2>&1 \
-	  || { grep -h '^spare_eco:' $(CUT_LAYOUT)/spare_eco.log | grep -v '^spare_eco: connect'; \
-	       tail -5 $(CUT_LAYOUT)/spare_eco.log; exit 1; }
-	@grep -h '^spare_eco:' $(CUT_LAYOUT)/spare_eco.log | grep -vE '^spare_eco: (connect|create|.* setup slack)'
-	@grep -h 'DRT-0199' $(CUT_LAYOUT)/spare_eco.log | tail -1
+	  $(LAYPNR) -exit flow/cell_eco.tcl > $(CUT_LAYOUT)/cell_eco.log 2>&1 \
+	  || { grep -h '^cell_eco:' $(CUT_LAYOUT)/cell_eco.log | cut -c1-300; \
+	       tail -5 $(CUT_LAYOUT)/cell_eco.log; exit 1; }
+	@grep -h '^cell_eco:' $(CUT_LAYOUT)/cell_eco.log | grep -v '^cell_eco:   ' | cut -c1-300
+	@grep -h 'DRT-0199' $(CUT_LAYOUT)/cell_eco.log | tail -1
 	@for db in start:$(CUT_START) eco:$@; do \
 	  printf 'read_db %s\nputs "check_wiring: [check_wiring -verbose] faults"\n' $${db#*:} > $(CUT_LAYOUT)/check_wiring_$${db%%:*}.tcl; \
 	  $(LAYPNR) -exit $(CUT_LAYOUT)/check_wiring_$${db%%:*}.tcl > $(CUT_LAYOUT)/check_wiring_$${db%%:*}.log 2>&1 \
@@ -1011,7 +1045,8 @@ cut-handoff: $(CUT_LAYOUT)/7_eco.odb | cut-start-check
 # The scan shift runs on the ECO netlist with the chains of release 1.4, and
 # the bench on the patched RTL in place of the released one
 cut-own-checks: cut-handoff
-	$(MAKE) --no-print-directory own-checks $(CUT_VIEWS) OWN_CHECKS="$(filter-out bench-sim,$(OWN_CHECKS)) cut-bench-sim"
+	$(MAKE) --no-print-directory own-checks $(CUT_VIEWS) \
+	  OWN_CHECKS="$(filter-out bench-sim,$(OWN_CHECKS)) cut-bench-sim cut-masks"
 
 # The locked bench with its probes on the patched RTL
 cut-bench-sim: $(CUT_SRC)/design.json
