@@ -349,3 +349,21 @@ marks a figure that the stage does not give.
      - \-
      - \-
      - 12 locked runs pass; cut_pair 100% and 66 pages (1.4 RTL: 97%, 165 pages); proof passes, fails without the cancellation
+   * - 037
+     - 6eebeef
+     - the cut rule of release 1.5 in metal alone with the mapping of release 1.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped: 1,519 changed register inputs, 1,387 cells on spare types, 5 of each near the unit
+   * - 038
+     - 76294dd
+     - the cut rule of release 1.5 with the outputs of the sequence unit driven at their source; spares; all-layer trial
+     - +0.400
+     - \-
+     - +0.073
+     - \-
+     - \-
+     - 81 gates (203 on spare types, 42 of each on the die): metal-only stops; all-layer trial frozen PASS, equiv and rtl FAIL on false random equalities; proofs added, not converged

@@ -132,13 +132,23 @@ Open, unchecked or weak, as the run records show them:
   bench and the proof, but without a layout: the metal-only mapping of
   release 1.2 rebuilds the wide fan-out of `lookup_valid` and
   `segment_cut` (1,519 changed register inputs, 1,387 cells on spare
-  types) where driving the two nets anew would take about 30 to 50 gates,
-  and neither such a mapping nor an all-layer ECO was run (run 037); the
-  1.5 masks, spares, views, `make drc-extra` on its GDS and its sign-off
-  are open, and `make signoff` builds and signs off release 1.4;
+  types, run 037); driven anew at the sequence unit's outputs, the change
+  takes 81 gates, 203 cells on spare types where the whole die has 42 of
+  each, so it does not fit in metal alone (run 038); an all-layer trial of
+  those 81 gates met flow timing (+0.400 ns, hold +0.073 ns) and kept
+  every cell in place, but failed the equivalence and RTL checks, since
+  the mapping took nets as equal by random states alone; the mapping now
+  proves each equality it uses, and has not yet given a proved edit list;
+  the 1.5 masks, spares, views, `make drc-extra` on its GDS and its
+  sign-off are open, and `make signoff` builds and signs off release 1.4;
 - the three state bits of the 1.5 rule are planned on flops of the 1.4
-  layout that the rule frees (Specification, section 17.2), and the
-  mapping scripts have no map for renamed registers yet;
+  layout that the rule frees (Specification, section 17.2), named in
+  `eco/cut_rule_registers.txt`; the mapping uses that map, but the
+  sign-off equivalence check did not pair those flops by itself, and the
+  renamed reference netlist (`scripts/rename_registers.py`) has not been
+  through it (run 038);
+- the mapping's proofs cover the register inputs after a moved load; the
+  others rest on random states (run 038);
 - the line FIFO budget of release 1.5 gives 13 words over three frames
   where release 1.4's spacing gave 12 (DR35); the 48-cycle bound on a
   wanted cut's frame-only hold is an estimate with an assertion, not a
@@ -184,11 +194,11 @@ Open, unchecked or weak, as the run records show them:
 
 ## Releases
 
-Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 037
+Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 038
 on the working tree of this commit's parents (the patch as committed here);
 release 1.5 has no layout yet, so its layout rows are open.
 
-| Figure | 1.4 (run 034, cf3d16e) | 1.5 (patch, runs 035 to 037) |
+| Figure | 1.4 (run 034, cf3d16e) | 1.5 (patch, runs 035 to 038) |
 |---|---|---|
 | Cut start | no open header, no held end word, 64 cycles since the last cut, guard 4 after a segment, finals first | a lookup cancels a cut in its row stages; guard 2; one final at most ahead; no cut while a port carries the frame after an end word held by a row write |
 | Line rate, cycle model, maximum frames, every phase 0 to 542, both sampling phases | 98% (lags 3 to 51 and 492 to 540 miss) | 100% at every lag and phase |
@@ -199,8 +209,8 @@ release 1.5 has no layout yet, so its layout rows are open.
 | Frame-only hold of a wanted cut; finals ahead | unbounded in the model (one-frame sequences) | at most 48 cycles by assertion (model 4, cases 2); at most 1 |
 | Header wait for a cut; proof | 1 cycle; proven | 0 cycles; proven on the patched unit, fails without the cancellation |
 | Worst line FIFO count by the budget | 12 | 12 over two frames; 13 over three (DR35, open) |
-| Masks changed, spares used | - | open: the metal-only mapping needs 1,387 cells on spare types, 5 of each near the unit (run 037) |
-| Timing, power, DRC, LVS, sign-off | SIGNOFF PASS (30), 28.89 mW | open, no layout |
+| Masks changed, spares used | - | open: driven at the unit's outputs the change needs 81 gates, 203 cells on spare types against 42 of each on the die, so metal alone cannot hold it (run 038); an all-layer ECO changes the front-end masks |
+| Timing, power, DRC, LVS, sign-off | SIGNOFF PASS (30), 28.89 mW | open: an all-layer trial on an unproved mapping met flow timing (+0.400 ns, hold +0.073 ns) and the frozen check, and failed equivalence (2,807 registers) and the RTL check (run 038) |
 
 | Figure | 1.3 | 1.4 |
 |---|---|---|
@@ -263,7 +273,7 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make model` | the protocol models (not in CI) |
 | `make line-rate`, `make line-rate-sweep` | the line-rate cycle model with the rules of releases 1.1 to 1.5 and the host patterns, and the sweep of every phase with the rules of 1.4 and 1.5 (about 15 min on 7 processes; not in CI) |
 | `make cut-src`, `cut-bench-sim`, `cut-cases`, `cut-cases-old`, `cut-proof`, `cut-proof-bad` | release 1.5: the patched copy of `eco/cut_rule.patch`, the locked bench and the cut cases on it, the cut cases on the RTL of release 1.4 (which must fail), and the stall proof on the patched unit and without its cancellation (all in CI as `make cut-ci`) |
-| `make cut-start-check`, `cut-synth`, `cut-edits`, `cut-eco`, `cut-signoff` | release 1.5: the start check against the release 1.4 DEF, the patched netlist, the metal-only mapping (stops short of spares, run 037), the stage and the sign-off of `signoff/fcrx_cut.toml` |
+| `make cut-start-check`, `cut-synth`, `cut-boundary`, `cut-edits`, `cut-spares`, `cut-eco`, `cut-masks`, `cut-signoff` | release 1.5: the start check against the release 1.4 DEF, the patched netlist, both RTLs with the sequence unit kept as a module, the mapping with proofs and its edit list (no proved list yet, run 038), the same on spares (stops on the spare count, run 038), the all-layer ECO stage with every cell locked, the masks against release 1.4, and the sign-off of `signoff/fcrx_cut.toml` |
 | `make gds-compare`, `gds-compare-bad` | the masks that change between `GDS_BEFORE` and `GDS_AFTER`, and the same refusing a copy with an added Activ shape |
 | `make gate-rates` | each clock gate's share of enabled cycles in the workload run, with its registers |
 | `make write-port-hold` | the data-store write port's fast-corner hold, pin by pin, on the last sign-off run's parasitics |
@@ -286,5 +296,5 @@ Results go to `build/`, which may be a link to a scratch folder.
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
-| `eco/` | the edit list of the metal-only trial |
+| `eco/` | the edit list of the metal-only trial, the patch of release 1.5 and the map of its state bits onto flip-flops of the 1.4 layout |
 | `tests/cases/` | bad inputs that the project's checks must refuse, and the old-design probe of run 010 |
