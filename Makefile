@@ -70,12 +70,38 @@ own-checks:
 	exit $$status
 
 # The block to GDS and its hand-off views, the slot start of release 1.2,
-# the own checks and the whole sign-off run with the lock compared
+# the own checks and the whole sign-off run with the lock compared (release
+# 1.4); then the cut rule ECO of release 1.5 on that layout
 signoff: handoff slot-start
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory cut-release || status=1; \
 	exit $$status
+
+# Release 1.5: the edit list made again and compared with the committed
+# one, the ECO stage and its GDS, the views and own checks of the ECO
+# layout, and the sign-off run of the ECO configuration, after that of 1.4
+cut-release: cut-start-check cut-edits cut-gds
+	@status=0; \
+	$(MAKE) --no-print-directory cut-own-checks || status=1; \
+	$(SIGNOFF) run $(CUT_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cut_full || status=1; \
+	exit $$status
+
+.PHONY: cut-release
+
+# Reference of the ECO's equivalence check: the patched RTL's netlist with
+# the rule's three state bits named as the layout flip-flops that hold them
+CUT_SYNTH_NAMED := $(CUT_DIR)/synth/fcrx_layout_names.v
+
+cut-synth-named: $(CUT_SYNTH_NAMED)
+
+$(CUT_SYNTH_NAMED): $(CUT_DIR)/synth/fcrx.v $(CUT_REGISTERS) scripts/rename_registers.py | cut-start-check
+	$(PYTHON) scripts/rename_registers.py $< $(CUT_START_V) $(CUT_REGISTERS) $@
+
+cut-signoff cut-release: $(CUT_SYNTH_NAMED)
+
+.PHONY: cut-synth-named
 
 # Masks that change from release 1.4 to the ECO of release 1.5; a
 # metal-only change keeps them to Metal1 to Metal5 and their vias
@@ -121,6 +147,9 @@ help:
 	@echo "make ci         everything that CI runs"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block"
 	@echo "make signoff    the block to GDS, the hand-off views, the slot start of"
-	@echo "                release 1.2, the own checks and the whole sign-off run"
+	@echo "                release 1.2, the own checks and the whole sign-off run,"
+	@echo "                then cut-release"
+	@echo "make cut-release the cut rule ECO of release 1.5 on the release 1.4 layout:"
+	@echo "                edit list, ECO stage, GDS, views, own checks and sign-off"
 	@echo "make slot-start the floorplan of release 1.2, built from its commit"
 	@echo "make spare-eco  the metal-only trial change on the spares of the final layout"

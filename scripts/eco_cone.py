@@ -5,7 +5,6 @@
 
 import argparse
 import fnmatch
-import itertools
 import json
 import os
 import random
@@ -545,6 +544,9 @@ class Prover:
         self.sources = {}
         self.functions = {}
         self.proofs = 0
+        self.merges = 0
+        self.state = {}
+        self.candidates = None
         self.send('(set-option :produce-models true)')
         self.send('(set-option :timeout 60000)')
 
@@ -636,9 +638,26 @@ class Prover:
                     continue
                 symbol = f'{tag}{len(self.symbols)}'
                 self.send(f'(define-fun {symbol} () Bool {function(*arguments).text})')
-                self.symbols[key] = symbol
+                self.symbols[key] = self.merged(tag, current, symbol)
             stack.pop()
         return self.symbols[(tag, net)]
+
+    def merged(self, tag, net, symbol):
+        """The symbol of a net of the other netlist that is proved equal to
+        this one, so that later proofs meet the same terms on both sides.
+        Each proof is local, since the inputs were merged before."""
+        if self.candidates is None or tag != self.candidates[0]:
+            return symbol
+        for candidate in self.candidates[1](net):
+            other = candidate()
+            self.send('(set-option :timeout 2000)')
+            answer = self.ask(f'(push 1) (assert (not (= {symbol} {other}))) (check-sat)')
+            self.send('(pop 1)')
+            self.send('(set-option :timeout 60000)')
+            if answer == 'unsat':
+                self.merges += 1
+                return other
+        return symbol
 
     def equal(self, pairs):
         """None where every pair of symbols is equal, else the start state
@@ -664,6 +683,118 @@ class Prover:
                 state[key] = 1 if values.get(self.sources[key]) == 'true' else 0
         self.send('(pop 1)')
         return state
+
+    def differing(self, pairs):
+        """Indices of the pairs that a counterexample tells apart, an empty
+        list where every pair is equal, None where the solver gives up."""
+        self.proofs += 1
+        self.send('(push 1)')
+        for index, (a, b) in enumerate(pairs):
+            self.send(f'(define-fun differs{index} () Bool (not (= {a} {b})))')
+        names = ' '.join(f'differs{index}' for index in range(len(pairs)))
+        answer = self.ask(f'(assert (or false {names})) (check-sat)')
+        if answer == 'unsat':
+            self.send('(pop 1)')
+            return []
+        if answer != 'sat':
+            self.send('(pop 1)')
+            return None
+        text = self.ask(f'(get-value ({names}))')
+        values = dict(re.findall(r'\((differs\d+) (true|false)\)', text))
+        if len(values) != len(pairs):
+            raise SystemExit(f'eco_cone: unparsed model of the SAT solver: {text[:200]}')
+        self.state = self.start_state()
+        self.send('(pop 1)')
+        return [index for index in range(len(pairs)) if values[f'differs{index}'] == 'true']
+
+    def start_state(self):
+        """Values of the sources in the model of the last satisfied check."""
+        keys = list(self.sources)
+        state = {}
+        for start in range(0, len(keys), 2000):
+            chunk = keys[start:start + 2000]
+            text = self.ask(f'(get-value ({" ".join(self.sources[key] for key in chunk)}))')
+            values = dict(re.findall(r'\((s\d+) (true|false)\)', text))
+            for key in chunk:
+                state[key] = 1 if values.get(self.sources[key]) == 'true' else 0
+        return state
+
+
+def prove_sinks(prover, pairs, size=64):
+    """Sinks whose pair of symbols is not proved equal, and the start
+    states of the counterexamples. A counterexample names the sinks that
+    differ in it, and the rest of the group is proved again; a group that
+    the solver gives up on is split."""
+    failed = []
+    states = []
+    groups = [list(pairs)[start:start + size] for start in range(0, len(pairs), size)]
+    done = 0
+    while groups:
+        group = groups.pop()
+        done += 1
+        if done % 10 == 0:
+            print(f'eco_cone: {done} proofs, {len(groups)} groups left, {len(failed)} sinks told apart', flush=True)
+        found = prover.differing([pairs[sink] for sink in group])
+        if found is None:
+            if len(group) == 1:
+                failed.extend(group)
+            else:
+                groups.extend([group[:len(group) // 2], group[len(group) // 2:]])
+            continue
+        if not found:
+            continue
+        failed.extend(group[index] for index in found)
+        states.append(prover.state)
+        rest = [sink for index, sink in enumerate(group) if index not in found]
+        if rest:
+            groups.append(rest)
+    return sorted(failed), states
+
+
+def touching(model, prefixes, marked=()):
+    """Nets whose fan-in, back to registers, ports and macros, holds an
+    instance named with one of the prefixes or one of the marked nets."""
+    netlist = model.netlist
+    result = {}
+    marked = set(marked)
+    for root in list(model.drivers):
+        stack = [root]
+        while stack:
+            current = stack[-1]
+            if current in result:
+                stack.pop()
+                continue
+            if current in marked:
+                result[current] = True
+                stack.pop()
+                continue
+            if current in netlist.aliases:
+                source = netlist.aliases[current]
+                if source in result:
+                    result[current] = result[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            driver = model.drivers.get(current)
+            if driver is None or driver[0] == 'port':
+                result[current] = False
+                stack.pop()
+                continue
+            if driver[0] in ('source', 'inverted'):
+                result[current] = driver[1].startswith(prefixes)
+                stack.pop()
+                continue
+            _, name, pin = driver
+            master, pins = netlist.instances[name]
+            inputs = [pins[input_pin][0] for input_pin in model.functions[(master, pin)][1] if input_pin in pins]
+            missing = [net for net in inputs if net not in result]
+            if missing:
+                stack.extend(missing)
+                continue
+            result[current] = name.startswith(prefixes) or any(result[net] for net in inputs)
+            stack.pop()
+    return result
 
 
 # ==============================================================================
@@ -1004,10 +1135,8 @@ def patched_sinks(old, cells, held, rewires, new_model):
 
 
 def retry(states, arguments):
-    """The counterexamples join the patterns, and the mapping runs again."""
-    states = [state for state in states if state]
-    if not states or not arguments.states or arguments.tries <= 1:
-        raise SystemExit(f'eco_cone: a proof failed, {len(states)} counterexamples, no run left')
+    """The counterexamples join the patterns, and the mapping runs again,
+    so that the search for entry points sees the sinks that they tell apart."""
     kept = json.load(open(arguments.states)) if os.path.exists(arguments.states) else []
     json.dump(kept + states, open(arguments.states, 'w'))
     print(f'eco_cone: {len(states)} counterexamples added to {arguments.states}; the mapping runs again', flush=True)
@@ -1017,6 +1146,7 @@ def retry(states, arguments):
         command[index + 1] = str(arguments.tries - 1)
     else:
         command += ['--tries', str(arguments.tries - 1)]
+    sys.stdout.flush()
     os.execv(sys.executable, command)
 
 
@@ -1042,7 +1172,7 @@ def main():
     parser.add_argument('--rename', help='file of new register names and the layout flip-flops that hold them')
     parser.add_argument('--patterns', type=int, default=8192, help='random start states, a multiple of 256')
     parser.add_argument('--states', help='JSON of counterexample start states, kept and extended by each run')
-    parser.add_argument('--tries', type=int, default=8, help='runs with the counterexamples found')
+    parser.add_argument('--tries', type=int, default=1, help='runs with the counterexamples found')
     arguments = parser.parse_args()
 
     # Nets are taken as equal when they agree in every pattern, so rare
@@ -1050,6 +1180,7 @@ def main():
     global WIDTH, MASK
     WIDTH = arguments.patterns
     MASK = (1 << WIDTH) - 1
+
 
     if arguments.states and os.path.exists(arguments.states):
         STATES.extend(json.load(open(arguments.states)))
@@ -1109,7 +1240,6 @@ def main():
     moves = {}
     register_sinks = set(changed)
     patched_by_value = by_value
-    loads, later = {}, set()
     if arguments.rewire:
         seed = {}
         if drive:
@@ -1137,43 +1267,85 @@ def main():
             rewires[sink] = new_sinks[sink]
             register_sinks.add(sink)
 
-        # The layout with every moved load on its new value must give the
-        # next state of the new netlist at every sink
+        # Sinks that the random states still show wrong take logic of their own
         check = patched_sinks(old, cells, held, rewires, new_model)
         check_sinks = sink_pins(check.netlist, cells)
-        differ = [sink for sink in sorted(new_sinks) if sink in check_sinks
+        differ = [sink for sink in sorted(new_sinks) if sink in check_sinks and sink not in rewires
                   and not any(fnmatch.fnmatchcase(sink, pattern) for pattern in arguments.ignore.split(','))
                   and check.value(check_sinks[sink]) != new_model.value(new_sinks[sink])]
-        for sink in differ[:20]:
-            print(f'eco_cone: {sink} still differs with the moved loads')
-        if differ:
-            raise SystemExit(f'eco_cone: {len(differ)} sinks differ after the moved loads')
+        for sink in differ:
+            rewires[sink] = new_sinks[sink]
+            register_sinks.add(sink)
+        print(f'eco_cone: {len(differ)} sinks still differ with the moved loads and take logic of their own')
+    else:
+        rewires = {sink: new_sinks[sink] for sink in changed}
+        patch = Patch(old, old_model, cells, old_sinks)
 
-        # The same by proof, at every sink after a moved load, with the
-        # moved loads reading the new netlist's nets
-        loads = {}
-        for load, net in rewires.items():
-            name, pin = load.rsplit('/', 1)
-            if name in old.instances:
-                loads[(name, pin)] = prover.net('n', new_model, net)
-        later = patch.after({(name, pin): 0 for name, pin in loads})
-        proved = [sink for sink in sorted(old_sinks) if sink in new_sinks and sink not in rewires
-                  and old_sinks[sink] in later
+    # Every sink that the change can reach is proved, with the moved loads
+    # reading the new netlist's nets. A sink that the proof tells apart
+    # takes the new netlist's logic of its own. Sinks are register, macro
+    # and port inputs, so such a sink changes no other sink's proof. A sink
+    # that reads neither the driven units nor a moved load, in the layout
+    # or in the new netlist, is built from RTL that the change leaves as it
+    # is.
+    # Nets of the new netlist take the symbols of layout nets that are proved
+    # equal to them, first those that no moved load follows
+    later = patch.after({tuple(load.rsplit('/', 1)): 0 for load in rewires
+                         if load.rsplit('/', 1)[0] in old.instances})
+    unmoved = {}
+    for net in old_model.drivers:
+        if net not in later and old_model.drivers[net][0] == 'gate':
+            unmoved.setdefault(old_model.value(net), []).append(net)
+    moved_values = {}
+    for net in later:
+        moved_values.setdefault(patch.value(net), []).append(net)
+
+    def unmoved_candidates(net):
+        value = new_model.value(net)
+        if value in (0, MASK):
+            return []
+        return [lambda other=other: prover.net('o', old_model, other) for other in unmoved.get(value, [])[:3]]
+
+    prover.candidates = ('n', unmoved_candidates)
+    loads = {}
+    for load, net in rewires.items():
+        name, pin = load.rsplit('/', 1)
+        if name in old.instances:
+            loads[(name, pin)] = prover.net('n', new_model, net)
+
+    def merge_candidates(net):
+        value = new_model.value(net)
+        if value in (0, MASK):
+            return []
+        found = [lambda other=other: prover.net('p', old_model, other, loads, later, 'o')
+                 for other in moved_values.get(value, [])[:3]]
+        return found + unmoved_candidates(net)
+
+    prover.candidates = ('n', merge_candidates)
+    prefixes = tuple(f'{instance}.' for instance in drive)
+    boundary_nets = [net for instance in drive for _, net in new.boundaries.get(instance, {}).values()]
+    old_reach = touching(old_model, prefixes, later) if prefixes else None
+    new_reach = touching(new_model, prefixes, boundary_nets) if prefixes else None
+    candidates = [sink for sink in sorted(old_sinks) if sink in new_sinks and sink not in rewires
                   and not any(fnmatch.fnmatchcase(sink, pattern) for pattern in arguments.ignore.split(','))]
-        failed = []
-        for start in range(0, len(proved), 64):
-            chunk = proved[start:start + 64]
-            pairs = [(prover.net('p', old_model, old_sinks[sink], loads, later, 'o'),
-                      prover.net('n', new_model, new_sinks[sink])) for sink in chunk]
-            state = prover.equal(pairs)
-            if state is not None:
-                failed.append((chunk, state))
-        print(f'eco_cone: {len(proved)} sinks after the moved loads proved in {len(proved) // 64 + 1} groups, '
-              f'{len(failed)} groups failed')
-        if failed:
-            retry([state for _, state in failed], arguments)
-        changed = sorted(rewires)
-        new_sinks = dict(new_sinks, **rewires)
+    reached = [sink for sink in candidates
+               if old_reach is None or old_sinks[sink] in later
+               or old_reach.get(old_sinks[sink]) or new_reach.get(new_sinks[sink])]
+    pairs = {sink: (prover.net('p', old_model, old_sinks[sink], loads, later, 'o'),
+                    prover.net('n', new_model, new_sinks[sink])) for sink in reached}
+    failed, states = prove_sinks(prover, pairs)
+    print(f'eco_cone: {prover.merges} nets of the new netlist merged with layout nets proved equal')
+    print(f'eco_cone: {len(reached)} of {len(candidates)} sinks reach the change and were proved, '
+          f'{len(failed)} told apart and given logic of their own')
+    if failed and arguments.states and arguments.tries > 1:
+        retry(states, arguments)
+    for sink in failed:
+        rewires[sink] = new_sinks[sink]
+        register_sinks.add(sink)
+    for sink in failed[:20]:
+        print(f'eco_cone:   {sink}')
+    changed = sorted(rewires)
+    new_sinks = dict(new_sinks, **rewires)
 
     # Cones: gates of the new netlist back to nets that the layout has
     gates = {}

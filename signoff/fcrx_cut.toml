@@ -8,9 +8,9 @@ patience = 3
 
 # The patched copy's design.json names the patched RTL, so the RTL check
 # reads the cut rule, and its synthesized netlist is the reference of the
-# equivalence check
+# equivalence check, with the rule's state bits named as in the layout
 [files]
-synth = "build/cut/synth/fcrx.v"
+synth = "build/cut/synth/fcrx_layout_names.v"
 def   = "build/cut/layout/7_eco.def"
 gds   = "build/cut/layout/fcrx.gds"
 
