@@ -942,12 +942,19 @@ $(CUT_BOUNDARY)/patched/fcrx.v: $(CUT_BOUNDARY)/patched/inputs.sha256
 # register input that still differs, back to nets that the layout has. The
 # three state bits of the rule take the flip-flops of eco/cut_rule_registers.txt,
 # and the rest of cut_spacing stays in the layout with no load of the rule.
+# Every sink that the change reaches is proved; the counterexamples join the
+# random states and the mapping runs again, at most CUT_TRIES times, and a
+# sink still told apart at the last run takes logic of its own. The hash
+# seed is fixed, so that the list comes out the same each time.
+CUT_TRIES ?= 6
+
 $(CUT_CONE)/cells.eco: $(CUT_BOUNDARY)/release_1_4/fcrx.v $(CUT_BOUNDARY)/patched/fcrx.v $(CUT_REGISTERS) \
                        scripts/eco_cone.py | cut-start-check
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_cone.py --old $(CUT_START_V) --def $(CUT_START_DEF) --prefix eco_cut \
+	rm -f $(@D)/states.json
+	PYTHONHASHSEED=0 $(PYTHON) scripts/eco_cone.py --old $(CUT_START_V) --def $(CUT_START_DEF) --prefix eco_cut \
 	  --new $(CUT_BOUNDARY)/patched/fcrx.v --reference $(CUT_BOUNDARY)/release_1_4/fcrx.v \
-	  --drive $(CUT_DRIVE) --rename $(CUT_REGISTERS) \
+	  --drive $(CUT_DRIVE) --rename $(CUT_REGISTERS) --states $(@D)/states.json --tries $(CUT_TRIES) \
 	  --liberty $(CUT_LIBERTY) --module $(@D)/eco_logic.v --expressions $(@D)/eco_logic_expressions.v \
 	  --cell-edits $@ --report $(@D)/cone.json > $(@D)/cone.log 2>&1 || { cut -c1-300 $(@D)/cone.log; exit 1; }
 	@cut -c1-300 $(@D)/cone.log
@@ -1024,6 +1031,8 @@ $(CUT_LAYOUT)/7_eco.odb: $(CUT_LAYOUT)/inputs.sha256
 
 $(CUT_LAYOUT)/7_eco.def $(CUT_LAYOUT)/7_eco.v $(CUT_LAYOUT)/7_eco.spef: $(CUT_LAYOUT)/7_eco.odb
 
+# The added cells and their routing bring more vias than a metal-only change
+# (1.3% more in run 039), so the window is wider above the start's count
 cut-gds: $(CUT_LAYOUT)/fcrx.gds
 
 $(CUT_LAYOUT)/fcrx.gds: $(CUT_LAYOUT)/7_eco.odb flow/stream.py | cut-start-check
@@ -1032,8 +1041,24 @@ $(CUT_LAYOUT)/fcrx.gds: $(CUT_LAYOUT)/7_eco.odb flow/stream.py | cut-start-check
 	@tail -1 $(CUT_LAYOUT)/stream.log
 	@eco=$$($(call gds_vias,$@)); start=$$($(call gds_vias,$(BUILD)/gds/fcrx.gds)); \
 	  echo "cut-gds: $$eco router vias, $$start in $(BUILD)/gds/fcrx.gds"; \
-	  awk -v eco="$$eco" -v start="$$start" 'BEGIN { exit !(eco > 0 && eco > 0.99 * start && eco < 1.01 * start) }' \
+	  awk -v eco="$$eco" -v start="$$start" 'BEGIN { exit !(eco > 0 && eco > 0.99 * start && eco < 1.03 * start) }' \
 	  || { echo "cut-gds: via count off the start's"; rm -f $@; exit 1; }
+
+# The ECO layout drawn as that of release 1.4, with the added cells marked
+CUT_PICTURE_PNG := doc/fcrx_layout_1_5.png
+
+cut-picture: $(CUT_PICTURE_PNG)
+
+$(CUT_PICTURE_PNG): $(CUT_LAYOUT)/7_eco.odb flow/picture.tcl flow/picture.py
+	PICTURE_DEF=$(CUT_LAYOUT)/7_eco.def PICTURE_SHAPES=$(CUT_LAYOUT)/picture_shapes.txt PICTURE_ADDED='eco_cut_*' \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(CUT_LAYOUT)/picture.log 2>&1 \
+	  || { tail -5 $(CUT_LAYOUT)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py $(CUT_LAYOUT)/picture_shapes.txt \
+	  $(CUT_LAYOUT)/7_eco.def $@ >> $(CUT_LAYOUT)/picture.log 2>&1 \
+	  || { tail -5 $(CUT_LAYOUT)/picture.log; exit 1; }
+	@grep '^picture:' $(CUT_LAYOUT)/picture.log
+
+.PHONY: cut-picture
 
 # ------------------------------------------------------------------------------
 #  Views, own checks and bench of the change
