@@ -30,6 +30,7 @@ kinds = [
     ("u_apb",    0xe377c2, "u_apb"),
     ("macro",    0x505050, "SRAM macros"),
     ("spare",    0x00c000, "spare cell clusters"),
+    ("added",    0xff00ff, "cells added by the ECO"),
     ("trunk",    0x000000, "clock trunks (Metal4, Metal5)"),
 ]
 
@@ -54,9 +55,9 @@ with open(shapes_path) as text:
         if kind == "die":
             die = box(values)
             top.shapes(outline).insert(die)
-        elif kind == "spare":
-            # A cluster is a few microns wide, so each spare is drawn 8 um
-            # larger on every side to show at the picture's scale
+        elif kind in ("spare", "added"):
+            # A cluster is a few microns wide, so each spare or added cell is
+            # drawn 8 um larger on every side to show at the picture's scale
             top.shapes(layers[kind]).insert(box(values).enlarged(8.0, 8.0))
         elif kind in layers:
             top.shapes(layers[kind]).insert(box(values))
@@ -115,7 +116,8 @@ if trunk_wires == 0:
 legend = layout.layer(101, 0)
 step = die.height() / 14
 left = die.right + 0.04 * die.width()
-for index, (kind, _, label) in enumerate(kinds):
+shown = [(kind, label) for kind, _, label in kinds if kind != "added" or not top.shapes(layers[kind]).is_empty()]
+for index, (kind, label) in enumerate(shown):
     y = die.top - (index + 1) * step
     top.shapes(layers[kind]).insert(db.DBox(left, y, left + 0.6 * step, y + 0.6 * step))
     text = db.DText(label, left + step, y + 0.3 * step)

@@ -2,7 +2,7 @@
 #  picture.tcl : cells by unit, spares and macros for the picture
 # ------------------------------------------------------------------------------
 #
-#  PICTURE_DEF=final.def PICTURE_SHAPES=shapes.txt \
+#  PICTURE_DEF=final.def PICTURE_SHAPES=shapes.txt [PICTURE_ADDED=pattern] \
 #    openroad -no_init -exit flow/picture.tcl
 #  python3 flow/picture.py shapes.txt final.def layout.png
 
@@ -82,6 +82,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match spare_* [$inst getName]]} {
     set kind spare
+  } elseif {[info exists ::env(PICTURE_ADDED)] && [string match $::env(PICTURE_ADDED) [$inst getName]]} {
+    set kind added
   } elseif {[dict exists $unit_of [$inst getName]]} {
     set kind [dict get $unit_of [$inst getName]]
   }
