@@ -85,7 +85,7 @@ signoff: handoff slot-start
 cut-release: cut-start-check cut-edits cut-gds
 	@status=0; \
 	$(MAKE) --no-print-directory cut-own-checks || status=1; \
-	$(SIGNOFF) run $(CUT_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cut_full || status=1; \
+	$(SIGNOFF) run $(CUT_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/cut_full || status=1; \
 	exit $$status
 
 .PHONY: cut-release
@@ -103,10 +103,32 @@ cut-signoff cut-release: $(CUT_SYNTH_NAMED)
 
 .PHONY: cut-synth-named
 
-# Masks that change from release 1.4 to the ECO of release 1.5; a
-# metal-only change keeps them to Metal1 to Metal5 and their vias
-cut-masks: $(CUT_LAYOUT)/fcrx.gds
-	@$(MAKE) --no-print-directory gds-compare GDS_AFTER=$(CUT_LAYOUT)/fcrx.gds GDS_COMPARE_DIR=$(CUT_DIR)/gds_compare
+# Masks that change from release 1.4 to the ECO of release 1.5. A
+# metal-only change keeps them to Metal1 to Metal5 and their vias; the
+# all-layer ECO may change the other layers only where release 1.4 has fill,
+# so that every other cell of release 1.4 keeps its shapes on every layer.
+# The contacts of a cell's supply rails reach 0.08 um past its row edge into
+# the next row, so the fill boxes are 0.1 um taller at both ends.
+CUT_FREE_BOXES := $(CUT_DIR)/gds_compare/fill_1_4.txt
+CUT_FILL_CELLS := sg13g2_fill_1,sg13g2_fill_2
+CUT_FREE_GROW  := 0.1
+STDCELL_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+$(CUT_FREE_BOXES): $(CUT_START_DEF) scripts/cell_boxes.py | cut-start-check
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_boxes.py $(CUT_START_DEF) $@ --masters $(CUT_FILL_CELLS) --lef $(STDCELL_LEF) \
+	  --grow-y $(CUT_FREE_GROW)
+
+cut-masks: $(CUT_LAYOUT)/fcrx.gds $(CUT_FREE_BOXES)
+	@$(MAKE) --no-print-directory gds-compare GDS_AFTER=$(CUT_LAYOUT)/fcrx.gds GDS_COMPARE_DIR=$(CUT_DIR)/gds_compare \
+	  GDS_COMPARE_FREE=$(CUT_FREE_BOXES)
+
+# The same comparison refusing a copy of the ECO GDS with an Activ
+# rectangle outside the fill of release 1.4
+cut-masks-bad: $(CUT_LAYOUT)/fcrx.gds $(CUT_FREE_BOXES)
+	@$(MAKE) --no-print-directory gds-compare-bad GDS_AFTER=$(CUT_LAYOUT)/fcrx.gds GDS_COMPARE_FREE=$(CUT_FREE_BOXES)
+
+.PHONY: cut-masks-bad
 
 # Registers in the cone of the header-stall proof's assertions and
 # assumptions, on the proof's own model: the script section of its proof

@@ -5,7 +5,10 @@
 """Compares the flattened top cell of two GDS files on every layer that either
 holds, and lists the masks that change. Only Metal1 to Metal5 and Via1 to
 Via4 may differ, on any datatype. Any other layer that differs, a layer that
-the kit's layer map does not name, or an error fails the comparison.
+the kit's layer map does not name, or an error fails the comparison. With
+--free, a file of boxes (name and corners in um, a line each) where an
+all-layer ECO may place cells, such as the fill cells of the start layout,
+the other layers may differ inside those boxes and nowhere else.
 
     python3 scripts/gds_compare.py BEFORE.gds AFTER.gds --report report.txt
 """
@@ -87,8 +90,27 @@ def flat_counts(layout, top):
 #  Comparison
 # ------------------------------------------------------------------------------
 
-def compare_layer(store, before, after, layer):
-    """(XOR area in dbu^2, texts before, texts after, text differences)."""
+def read_free(path, dbu):
+    """Region of the free boxes, and their count."""
+    region = db.Region()
+    count = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            raise CompareError(f"{path}:{number}: not a name and four corners: {line}")
+        x0, y0, x1, y1 = (round(float(value) / dbu) for value in fields[1:])
+        region.insert(db.Box(x0, y0, x1, y1))
+        count += 1
+    if not count:
+        raise CompareError(f"{path} holds no box")
+    return region.merged(), count
+
+
+def compare_layer(store, before, after, layer, free=None):
+    """(XOR area in dbu^2, the part outside the free boxes, texts before,
+    texts after, text differences)."""
     def shapes(side):
         layout, top, indexes = side
         index = indexes.get(layer)
@@ -99,7 +121,9 @@ def compare_layer(store, before, after, layer):
 
     region_before, texts_before = shapes(before)
     region_after, texts_after = shapes(after)
-    area = (region_before ^ region_after).area()
+    difference = region_before ^ region_after
+    area = difference.area()
+    outside = area if free is None else (difference - free).area()
 
     # Texts become 2 x 2 dbu boxes that carry their string, so a text that
     # moved or was renamed is left over by one of the two NOT operations.
@@ -109,7 +133,7 @@ def compare_layer(store, before, after, layer):
     marks_after = texts_after.polygons(1, TEXT_PROPERTY)
     differences = (marks_before.not_(marks_after, same).count()
                    + marks_after.not_(marks_before, same).count())
-    return area, texts_before.count(), texts_after.count(), differences
+    return area, outside, texts_before.count(), texts_after.count(), differences
 
 
 def compare(arguments):
@@ -133,22 +157,28 @@ def compare(arguments):
 
     store = db.DeepShapeStore()
     store.threads = arguments.threads
+    free, free_count = (None, 0)
+    if arguments.free:
+        free, free_count = read_free(arguments.free, dbu)
 
     rows = []
     for key in keys:
-        area, texts_before, texts_after, text_differences = compare_layer(store, sides[0], sides[1], key)
+        area, outside, texts_before, texts_after, text_differences = compare_layer(store, sides[0], sides[1],
+                                                                                   key, free)
         shapes_before = counts[0].get(sides[0][2].get(key), 0)
         shapes_after = counts[1].get(sides[1][2].get(key), 0)
         name = names.get(key)
         rows.append({"key": key, "name": name or "(not in layer map)",
                      "mask": name.split(".")[0] if name else None,
                      "area": area * dbu * dbu,
+                     "outside": outside * dbu * dbu,
                      "shapes": (shapes_before, shapes_after),
                      "texts": (texts_before, texts_after),
                      "text_differences": text_differences,
                      "differs": area > 0 or text_differences > 0})
 
     other_tops = sorted({cell.name for layout in layouts for cell in layout.top_cells()} - {arguments.top})
+    arguments.free_count = free_count
     return rows, other_tops, read_time, time.monotonic() - start
 
 
@@ -170,8 +200,12 @@ def report_lines(arguments, rows, other_tops, read_time, total_time):
              f"time       {read_time:.1f} s to read, {total_time:.1f} s in all",
              ""]
 
+    if arguments.free:
+        lines.insert(-1, f"free       {arguments.free_count} boxes from {arguments.free}; "
+                         "other layers may differ inside them")
+
     changed = [row for row in rows if row["differs"]]
-    header = (f"{'layer':<22} {'gds':>7}  {'class':<14} {'xor_um2':>14} {'shapes_before':>14} "
+    header = (f"{'layer':<22} {'gds':>7}  {'class':<14} {'xor_um2':>14} {'outside_um2':>12} {'shapes_before':>14} "
               f"{'shapes_after':>13} {'texts_before':>13} {'texts_after':>12} {'text_diff':>10}")
     lines.append(header)
     lines.append("-" * len(header))
@@ -179,7 +213,7 @@ def report_lines(arguments, rows, other_tops, read_time, total_time):
         allowed = row["mask"] in MAY_CHANGE
         lines.append(f"{row['name']:<22} {row['key'][0]:>3}/{row['key'][1]:<3}  "
                      f"{'may change' if allowed else 'must not':<14} {row['area']:>14.4f} "
-                     f"{row['shapes'][0]:>14} {row['shapes'][1]:>13} "
+                     f"{row['outside']:>12.4f} {row['shapes'][0]:>14} {row['shapes'][1]:>13} "
                      f"{row['texts'][0]:>13} {row['texts'][1]:>12} {row['text_differences']:>10}")
     if not changed:
         lines.append("(no layer differs)")
@@ -199,10 +233,17 @@ def report_lines(arguments, rows, other_tops, read_time, total_time):
     masks = sorted({row["mask"] or f"{row['key'][0]}/{row['key'][1]}" for row in changed})
     lines.append("masks that change: " + (" ".join(masks) if masks else "none"))
 
-    refused = [row for row in changed if row["mask"] not in MAY_CHANGE]
+    # With free boxes, a must-not layer passes when it differs only inside
+    # them; a text difference on such a layer always fails
+    inside = [row for row in changed if row["mask"] not in MAY_CHANGE and arguments.free
+              and row["mask"] is not None and row["outside"] == 0 and row["text_differences"] == 0]
+    refused = [row for row in changed if row["mask"] not in MAY_CHANGE and row not in inside]
     if refused:
         verdict = ("gds_compare: FAIL must-not-change layers differ: "
                    + ", ".join(layer_label(row) for row in refused))
+    elif inside:
+        verdict = (f"gds_compare: PASS other layers differ only inside the {arguments.free_count} free boxes: "
+                   + ", ".join(layer_label(row) for row in inside))
     elif changed:
         verdict = ("gds_compare: PASS only Metal1 to Metal5 and Via1 to Via4 differ: "
                    + ", ".join(layer_label(row) for row in changed))
@@ -224,6 +265,7 @@ def main():
     parser.add_argument("--layer-map", type=Path, default=LAYER_MAP)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--free", type=Path, help="boxes in um where an all-layer ECO may change every layer")
     arguments = parser.parse_args()
 
     try:

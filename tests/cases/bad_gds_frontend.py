@@ -3,7 +3,9 @@
 #  bad_gds_frontend.py : a layout copy with one added rectangle
 # ------------------------------------------------------------------------------
 """Copies a built GDS and adds one rectangle of 2 x 2 um to its top cell near
-the centre of the core, on an empty spot of the layer given. The copy's
+the centre of the core, on an empty spot of the layer given; with --clear,
+on the nearest such spot that no cell covers, in steps of 5 um both ways,
+so that the fill around new cells of an ECO cannot hide it. The copy's
 library name says that it is generated, and the build writes it afresh, so
 it is not kept in the tree.
 
@@ -27,6 +29,7 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--layer", choices=sorted(LAYERS), default="Activ")
 parser.add_argument("--top", default="fcrx")
+parser.add_argument("--clear", action="store_true", help="only where no cell is placed")
 arguments = parser.parse_args()
 
 if not Path(arguments.source).is_file():
@@ -45,15 +48,26 @@ side = round(SIDE_UM / layout.dbu)
 step = round(STEP_UM / layout.dbu)
 centre = top.bbox().center()
 spot = None
-for index in range(TRIES):
-    ring, offset = divmod(index, 2)
-    shift = (ring + 1) // 2 * step * (1 if ring % 2 else -1)
-    left = centre.x + shift - side // 2
-    bottom = centre.y + (step if offset else 0) - side // 2
+if arguments.clear:
+    bounds = top.bbox()
+    columns = range((bounds.left - centre.x) // step, (bounds.right - centre.x) // step + 1)
+    rows = range((bounds.bottom - centre.y) // step, (bounds.top - centre.y) // step + 1)
+    spots = sorted(((column * column + row * row, column, row) for column in columns for row in rows))
+else:
+    spots = []
+    for index in range(TRIES):
+        ring, offset = divmod(index, 2)
+        spots.append((index, (ring + 1) // 2 * (1 if ring % 2 else -1), 1 if offset else 0))
+for _, column, row in spots:
+    left = centre.x + column * step - side // 2
+    bottom = centre.y + row * step - side // 2
     box = db.Box(left, bottom, left + side, bottom + side)
-    if db.Region(top.begin_shapes_rec_touching(layer, box)).is_empty():
-        spot = box
-        break
+    if not db.Region(top.begin_shapes_rec_touching(layer, box)).is_empty():
+        continue
+    if arguments.clear and any(True for _ in top.each_overlapping_inst(box.enlarged(step, step))):
+        continue
+    spot = box
+    break
 if spot is None:
     sys.exit(f"bad_gds_frontend: no empty spot of {arguments.layer} near the centre")
 
