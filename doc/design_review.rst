@@ -909,11 +909,12 @@ the last one after the plan. Results are those of the runs named.
        clocked and reset like the others.
      - The ECO's equivalence and RTL checks; the scan shift through every
        chain of the ECO netlist.
-     - open: the rule's three new state bits (``cut_turn``, ``end_held``,
-       ``end_guard``) are planned on the flops of ``segment_guard[2]``,
-       ``header_open`` and ``cut_spacing[1:0]``, which the new rule no
-       longer uses (Specification, section 17.2). The mapping scripts came
-       back but stop short of spares (run 037), so no ECO netlist exists
+     - pass: the rule's three new state bits (``cut_turn``, ``end_held``,
+       ``end_guard``) take the flops of ``cut_spacing[2]``,
+       ``header_open`` and ``cut_spacing[1:0]`` (Specification, section
+       17.2), and no flop is added. The spares cannot hold the logic (run
+       038), so it is an all-layer ECO; its equivalence and RTL checks pass
+       and the scan shift runs through every chain of its netlist (run 039)
    * - DR33
      - The locked bench already has the twelve runs that the sign-off
        command allows, dispatched by the locked top, so the new cases can
@@ -941,10 +942,11 @@ the last one after the plan. Results are those of the runs named.
        05a107ab...) at the pinned thread count.
      - The hash check in the ECO stage, seen to stop on a changed start;
        the frozen check of the release run.
-     - partly: ``rtl/``, ``tb/`` and the flow are those of release 1.4; the
+     - pass: ``rtl/``, ``tb/`` and the flow are those of release 1.4; the
        hash check passes on the release DEF and stops on a copy with one
-       component moved (run 037); the frozen check of the change is open,
-       since no layout of it exists
+       component moved (run 037); the frozen check of the all-layer ECO
+       passes on placement, clock tree, ports, pins, pin order and outline
+       (run 039)
    * - DR35
      - Found after the plan, in the budget of the Specification, section
        11.1, taken over three frames. Release 1.5 has no spacing, and its

@@ -2104,27 +2104,31 @@ following table.
 17.2  State
 -----------
 
-A metal-only change cannot add a register: a spare flip-flop has no clock,
-no reset and no scan path. The rule needs three new state bits, and the
-layout of release 1.4 has flip-flops that the new rule leaves without use,
-so each new bit takes one of them. The RTL of release 1.5 names the bits
-by their function, and the layout would keep the instance names of release
-1.4, as given in the following table. The equivalence and RTL checks of
-sign-off match renamed registers, but the mapping scripts of section 17.4
-match them by name and have no map for these three yet.
+The rule needs three new state bits. The layout of release 1.4 has
+flip-flops that the new rule leaves without use, each scanned, clocked and
+reset as the others are, so each new bit takes one of them and no flip-flop
+is added. The RTL of release 1.5 names the bits by their function, and the
+layout keeps the instance names of release 1.4, as given in the following
+table (``eco/cut_rule_registers.txt``).
 
 =====================  =========================  ===========================
 RTL of release 1.5     Flip-flop of release 1.4   Function
 =====================  =========================  ===========================
-``cut_turn``           ``segment_guard[2]``       a final went ahead of the cut
+``cut_turn``           ``cut_spacing[2]``         a final went ahead of the cut
 ``end_held[1:0]``      ``header_open[1:0]``       a row write held the port's
                                                   end word
 ``end_guard[1:0]``     ``cut_spacing[1:0]``       the port carries the next
                                                   frame, so no cut starts
 =====================  =========================  ===========================
 
-``cut_spacing[5:2]`` is no longer read. ``segment_guard[1:0]`` keeps its
-function with the new load value.
+The RTL of release 1.5 has no ``cut_spacing[5:3]`` and no
+``segment_guard[2]``. Their flip-flops stay in the layout with their old
+next-state logic, and ``segment_guard[1:0]`` keeps its function with the
+new load value. The
+bit ``cut_turn`` first took ``segment_guard[2]``, but the RTL keeps a
+register of that name with two bits, and the RTL check of sign-off then
+paired the flip-flop with the wrong register (run 039), so it takes a bit
+of ``cut_spacing``, a name that the RTL of release 1.5 no longer has.
 
 17.3  Verification
 ------------------
@@ -2144,31 +2148,53 @@ no longer cancelled by a lookup request (run 036).
 17.4  Layout
 ------------
 
-The ECO stage starts from the final database of release 1.4 as make builds
-it, and stops unless its final DEF has the sha256 of the release
-(``05a107ab...``, ``make cut-start-check``). The mapping of release 1.2
-compares the final netlist of release 1.4 with the synthesized netlist of
-the patched copy by random simulation, builds the logic of every changed
-register back to nets that the layout has, and maps it onto the free spare
-cells nearest the sequence unit (``make cut-edits``). The stage then wires
-the spares in and routes the changed nets in metal alone
-(``make cut-eco``). The sign-off configuration of the change,
-``signoff/fcrx_cut.toml``, takes the locked limits, the patched copy as the
-design, its synthesized netlist for equivalence, and a frozen table that
-keeps the base layers, ports, pins, pin order and outline of the release
-1.4 DEF.
+The ECO starts from the final database of release 1.4 as make builds it,
+and every step that reads it stops unless its final DEF has the sha256 of
+the release (``05a107ab...``, ``make cut-start-check``).
 
-The metal-only attempt did not fit (run 037). The rule changes two nets
-that fan out widely, ``lookup_valid`` into every entry of the exchange
-table and the FIFO pops, and ``segment_cut`` into every entry. The mapping
-rebuilds that fan-out, 1,519 changed register inputs and 1,387 cells on the
-spare types, where the spares near the sequence unit hold 5 of each type.
-Driving the two nets anew at their source would take about 30 to 50 gates,
-which the mapping does not do. Release 1.5 therefore has no layout yet.
-Neither the metal-only stage with such a mapping nor an all-layer ECO has
-been run, and the masks that would change, the spares used and the
-sign-off of the change are open. ``make gds-compare`` lists the masks that
-change between two GDS files and fails on any change below Metal1 or above
-Metal5 and their vias; it was run on the GDS of release 1.4 against itself
-and against copies changed on Metal3 and on Activ.
+Both RTLs are synthesized again with the sequence unit kept as a module
+(``make cut-boundary``), so that each of its outputs is a net in both. Four
+outputs change: ``lookup_valid``, ``segment_cut``, ``word_pop_a`` and
+``word_pop_b``. The loads of every layout net proved equal to an old
+output, or to its complement, move to the new output. Where the flat
+synthesis of release 1.4 merged an output into other logic, no layout net
+holds it alone: ``lookup_valid`` is part of the write enable of each of the
+32 entries of the exchange table. A search by simulation then moves the
+loads of the layout net that differs to the net of the new netlist that it
+must carry. Every register, macro and port input that reads the sequence
+unit or a moved load is proved equal to the new netlist's by a SAT solver,
+with the moved loads reading the new nets. A counterexample's start state
+joins the random states of the search and the mapping runs again, at most
+six times, and a sink still told apart at the last run takes logic of its
+own. The new logic is the new netlist's gates back to layout nets proved
+equal to their inputs (``make cut-edits`` makes the list and compares it
+with ``eco/cut_rule.eco``). The three runs of run 039 moved 214 load pins,
+the 32 entry enables among them, and added 299 gates.
+
+Metal alone cannot hold that logic. Mapped onto the cell types of the
+spares, the change needs 94 inverters and 64 NAND gates where the die has
+42 spares of each type, and 5 of each lie near the sequence unit (run 038).
+Release 1.5 is therefore an all-layer ECO (``flow/cell_eco.tcl``,
+``make cut-eco``). Every cell of release 1.4 is locked in its place with
+the clock tree, the added gates are placed in free sites, repaired for
+transition, load and fanout, and routed with the nets whose loads moved,
+and fill is placed again. No flip-flop is added. Flow timing of the
+changed paths follows at the slow aged and fast corners. In run 039 the
+stage added 436 cells (278 of the gates, the repair having replaced 21,
+and 158 repair cells), moved none, and gave a setup slack of +0.064 ns and
+a hold slack of +0.073 ns.
+
+The sign-off configuration of the change, ``signoff/fcrx_cut.toml``, takes
+the locked limits, the patched copy as the design, its synthesized netlist
+with the layout's names for the three state bits as the reference of the
+equivalence check, and a frozen table that keeps the placement, clock
+tree, ports, pins, pin order and outline of the release 1.4 DEF. ``make
+cut-masks`` lists the masks that change against the GDS of release 1.4.
+Beside Metal1 to Metal5 and their vias, the added cells change Activ,
+GatPoly and Cont, and pSD and NWell keep their shapes. Fill cells carry
+Activ, GatPoly and Cont too, so those layers may differ only inside the
+fill cells of release 1.4, taken 0.1 um taller at both ends for the rail
+contacts that a cell shares with the next row; every other cell of release
+1.4 keeps its shapes on every layer. ``make cut-masks-bad`` shows the
+comparison refusing an Activ rectangle where no cell stands.
 

@@ -367,3 +367,12 @@ marks a figure that the stage does not give.
      - \-
      - \-
      - 81 gates (203 on spare types, 42 of each on the die): metal-only stops; all-layer trial frozen PASS, equiv and rtl FAIL on false random equalities; proofs added, not converged
+   * - 039
+     - 43911f0
+     - the cut rule of release 1.5 on a proved mapping, as an all-layer ECO on the release 1.4 layout, with its sign-off
+     - +0.064
+     - \-
+     - +0.073
+     - \-
+     - 0
+     - 299 gates, 214 moved loads (3 runs of the mapping); 436 cells added, 0 moved; frozen, equiv and rtl PASS; SIGNOFF PASS of the ECO configuration (30 checks, sign-off setup +0.239 ns, hold +0.038 ns, 29.02 mW); masks: Activ, GatPoly and Cont only on the fill of 1.4; extra DRC 0 markers

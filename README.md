@@ -18,26 +18,33 @@ through planned buffer trees, laid out again from synthesis for the same
 slot on the chip (Specification, section 16). On the workload the block
 draws 28.89 mW against 37.83 mW for release 1.3, 23.6% less.
 
-Release 1.5, in work, changes when a segment is cut so that both ports keep
-line rate with maximum frames at every phase and no descriptor passes 66
-pages (Specification, sections 5.4 and 17). It is an ECO of the 1.4 layout:
-`rtl/`, `tb/` and the flow stay at release 1.4, and the change is the patch
-`eco/cut_rule.patch`. The rule passes the cycle model at every phase, the
-locked bench and two new cases on the patched RTL, and the header-stall
-proof; the layout change is open (see Releases). **Release 1.5 is not
-signed off; release 1.4 is the signed-off block.**
+Release 1.5 changes when a segment is cut so that both ports keep line
+rate with maximum frames at every phase and no descriptor passes 66 pages
+(Specification, sections 5.4 and 17). It is an ECO of the 1.4 layout:
+`rtl/`, `tb/` and the flow stay at release 1.4, the change is the patch
+`eco/cut_rule.patch`, and its logic goes into the 1.4 layout as a proved
+edit list (`eco/cut_rule.eco`, 299 gates and 214 moved loads). Metal alone
+cannot hold it, so it is an all-layer ECO: 436 cells are added where 1.4
+has fill, and every cell and clock buffer of 1.4 keeps its place. Its own
+sign-off configuration gives SIGNOFF PASS (run 039, see Releases). Both
+releases stand: 1.4 as the signed-off block whose masks the chip has, 1.5
+as its ECO, which changes the masks of Activ, GatPoly and Cont besides
+Metal1 to Metal5 and Via1 to Via4.
 
-![Routed layout of fcrx, release 1.4](doc/fcrx_layout.png)
+![Routed layout of fcrx, release 1.5](doc/fcrx_layout_1_5.png)
 
-The picture shows the routed block of release 1.4 (the final DEF of
-release run 034, drawn by `make picture`): the placed cells coloured by
-unit (synthesized gates take the unit of the named cells on their nets;
-clock, fill and unassigned cells are grey), the 42 spare-cell clusters in
-green, the ten SRAM macros in dark grey in the places of release 1.2, and
-the clock trunks on Metal4 and Metal5 in black. Data flows from the port
-front ends on the west through the exchange match, sequence context and
-buffer manager in the core logic to the store path, the data-store strips
-and the host interface on the east.
+The picture shows the routed block of release 1.5 (the ECO DEF of run
+039, drawn by `make cut-picture`), which is the layout of release 1.4
+(`doc/fcrx_layout.png`, `make picture`) with the cells of the cut rule
+ECO added: the placed cells coloured by unit (synthesized gates take the
+unit of the named cells on their nets; clock, fill and unassigned cells
+are grey), the 278 added gates of the change in magenta, drawn larger
+than they are (its 158 repair cells are grey), the
+42 spare-cell clusters in green, the ten SRAM macros in dark grey in the
+places of release 1.2, and the clock trunks on Metal4 and Metal5 in black.
+Data flows from the port front ends on the west through the exchange
+match, sequence context and buffer manager in the core logic to the store
+path, the data-store strips and the host interface on the east.
 
 ## Targets and results
 
@@ -128,27 +135,23 @@ Open, unchecked or weak, as the run records show them:
   (runs 028 and 035) and the new cut cases on its RTL (run 036) show losing
   up to 3% of line rate with descriptors of up to 165 pages when the frame
   ends of the two ports fall 3 to 51 line cycles apart (DR29); release 1.5
-  fixes it in the patch `eco/cut_rule.patch`, verified in the model, the
-  bench and the proof, but without a layout: the metal-only mapping of
-  release 1.2 rebuilds the wide fan-out of `lookup_valid` and
-  `segment_cut` (1,519 changed register inputs, 1,387 cells on spare
-  types, run 037); driven anew at the sequence unit's outputs, the change
-  takes 81 gates, 203 cells on spare types where the whole die has 42 of
-  each, so it does not fit in metal alone (run 038); an all-layer trial of
-  those 81 gates met flow timing (+0.400 ns, hold +0.073 ns) and kept
-  every cell in place, but failed the equivalence and RTL checks, since
-  the mapping took nets as equal by random states alone; the mapping now
-  proves each equality it uses, and has not yet given a proved edit list;
-  the 1.5 masks, spares, views, `make drc-extra` on its GDS and its
-  sign-off are open, and `make signoff` builds and signs off release 1.4;
-- the three state bits of the 1.5 rule are planned on flops of the 1.4
-  layout that the rule frees (Specification, section 17.2), named in
-  `eco/cut_rule_registers.txt`; the mapping uses that map, but the
-  sign-off equivalence check did not pair those flops by itself, and the
-  renamed reference netlist (`scripts/rename_registers.py`) has not been
-  through it (run 038);
-- the mapping's proofs cover the register inputs after a moved load; the
-  others rest on random states (run 038);
+  fixes it as an all-layer ECO of the 1.4 layout (run 039), so the chip
+  that takes 1.5 needs new masks for Activ, GatPoly and Cont as well as the
+  metal layers, not a metal-only change as the plan first aimed at;
+- the release 1.5 ECO's flow setup slack is +0.064 ns on a moved load and
+  its sign-off setup slack +0.239 ns, against +0.392 ns for release 1.4;
+  the block's minimum period at the slow corner rises from 7.968 to 8.304
+  ns, inside the 8.368 ns period;
+- the mapping of release 1.5 proves the 8,508 sinks that read the sequence
+  unit or a moved load; the other 13,393 are built from RTL that the patch
+  leaves as it is and rest on the sign-off equivalence check, which passed
+  on all 9,038 registers (run 039); it takes about 33 minutes and keeps a
+  480 MB file of start states in the build folder; the SAT solver (z3) is
+  needed by the mapping, and CI neither runs the mapping nor installs it;
+- `make cut-masks` allows front-end changes only inside the fill cells of
+  release 1.4, each 0.1 um taller at both ends since the rail contacts of
+  a cell reach 0.08 um into the next row; a change of a kept cell within
+  0.1 um of its row edge would not be seen by it;
 - the line FIFO budget of release 1.5 gives 13 words over three frames
   where release 1.4's spacing gave 12 (DR35); the 48-cycle bound on a
   wanted cut's frame-only hold is an estimate with an assertion, not a
@@ -194,11 +197,12 @@ Open, unchecked or weak, as the run records show them:
 
 ## Releases
 
-Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 038
-on the working tree of this commit's parents (the patch as committed here);
-release 1.5 has no layout yet, so its layout rows are open.
+Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 039;
+the layout rows come from run 039, on the working tree that became commits
+0faef32 to 43911f0 (`make cut-edits cut-eco cut-release`, `make cut-masks`,
+`make drc-extra` on the ECO GDS).
 
-| Figure | 1.4 (run 034, cf3d16e) | 1.5 (patch, runs 035 to 038) |
+| Figure | 1.4 (run 034, cf3d16e) | 1.5 (runs 035 to 039) |
 |---|---|---|
 | Cut start | no open header, no held end word, 64 cycles since the last cut, guard 4 after a segment, finals first | a lookup cancels a cut in its row stages; guard 2; one final at most ahead; no cut while a port carries the frame after an end word held by a row write |
 | Line rate, cycle model, maximum frames, every phase 0 to 542, both sampling phases | 98% (lags 3 to 51 and 492 to 540 miss) | 100% at every lag and phase |
@@ -209,8 +213,19 @@ release 1.5 has no layout yet, so its layout rows are open.
 | Frame-only hold of a wanted cut; finals ahead | unbounded in the model (one-frame sequences) | at most 48 cycles by assertion (model 4, cases 2); at most 1 |
 | Header wait for a cut; proof | 1 cycle; proven | 0 cycles; proven on the patched unit, fails without the cancellation |
 | Worst line FIFO count by the budget | 12 | 12 over two frames; 13 over three (DR35, open) |
-| Masks changed, spares used | - | open: driven at the unit's outputs the change needs 81 gates, 203 cells on spare types against 42 of each on the die, so metal alone cannot hold it (run 038); an all-layer ECO changes the front-end masks |
-| Timing, power, DRC, LVS, sign-off | SIGNOFF PASS (30), 28.89 mW | open: an all-layer trial on an unproved mapping met flow timing (+0.400 ns, hold +0.073 ns) and the frozen check, and failed equivalence (2,807 registers) and the RTL check (run 038) |
+| Layout change | - | all-layer ECO on the 1.4 layout: 299 gates and 214 moved loads, every sink that the change reaches proved (3 runs of the mapping); 436 cells added with repair, 0 cells of 1.4 moved, resized or removed; no flip-flop added |
+| Masks changed (`make cut-masks`) | - | Activ, GatPoly, Cont (only where 1.4 has fill), Metal1 to Metal5, Via1 to Via4; pSD, NWell and every other layer unchanged |
+| Spares | 714 in 42 clusters | the same 714, none used (metal alone cannot hold the change, run 038) |
+| Setup slack, slow aged (sign-off) | +0.392 ns | +0.239 ns (`u_seq.dsc_req_offset[1]` to an exchange entry); flow +0.064 ns on a moved load |
+| Hold slack, fast and slow (sign-off) | +0.035 ns, +0.271 ns | +0.038 ns (data store `B_ADDR[6]`), +0.271 ns |
+| Transition, slow; IR drop | worst 0.685 ns; 0.089%, 0.076% | worst 0.685 ns; 0.089%, 0.076% |
+| Insertion delay, skew (own script) | 2.410 ns, 0.463 ns | 2.411 ns, 0.463 ns (clock tree frozen) |
+| Power on the workload, typical | 28.89 mW | 29.02 mW |
+| Coverage; mutants | 99.9% lines, 98.0% branches; 28 of 30, 20 of 20 | 99.9%, 98.0%; 28 of 30, 20 of 20 |
+| Equivalence; RTL check; frozen | pass; pass; pass | pass (9,038 registers); pass (6 of 30,139 points on random cycles, as 1.4); pass (6 of 6) |
+| DRC, LVS, antenna | 0, clean, 0 | 0, clean, 0 |
+| DRC, extra rules on tiles | 0 markers (run 033) | 0 markers in 35 tiles, latch-up included (run 039) |
+| Sign-off | SIGNOFF PASS (30), `--release` 31 | `signoff/fcrx_cut.toml`: SIGNOFF PASS (30 checks, record written); own checks pass |
 
 | Figure | 1.3 | 1.4 |
 |---|---|---|
@@ -273,7 +288,7 @@ are listed in [tools/README.rst](tools/README.rst). The kit is read from
 | `make model` | the protocol models (not in CI) |
 | `make line-rate`, `make line-rate-sweep` | the line-rate cycle model with the rules of releases 1.1 to 1.5 and the host patterns, and the sweep of every phase with the rules of 1.4 and 1.5 (about 15 min on 7 processes; not in CI) |
 | `make cut-src`, `cut-bench-sim`, `cut-cases`, `cut-cases-old`, `cut-proof`, `cut-proof-bad` | release 1.5: the patched copy of `eco/cut_rule.patch`, the locked bench and the cut cases on it, the cut cases on the RTL of release 1.4 (which must fail), and the stall proof on the patched unit and without its cancellation (all in CI as `make cut-ci`) |
-| `make cut-start-check`, `cut-synth`, `cut-boundary`, `cut-edits`, `cut-spares`, `cut-eco`, `cut-masks`, `cut-signoff` | release 1.5: the start check against the release 1.4 DEF, the patched netlist, both RTLs with the sequence unit kept as a module, the mapping with proofs and its edit list (no proved list yet, run 038), the same on spares (stops on the spare count, run 038), the all-layer ECO stage with every cell locked, the masks against release 1.4, and the sign-off of `signoff/fcrx_cut.toml` |
+| `make cut-start-check`, `cut-synth`, `cut-boundary`, `cut-edits`, `cut-spares`, `cut-eco`, `cut-masks`, `cut-masks-bad`, `cut-signoff`, `cut-picture`, `cut-release` | release 1.5: the start check against the release 1.4 DEF, the patched netlist, both RTLs with the sequence unit kept as a module, the proved mapping compared with `eco/cut_rule.eco` (about 33 min), the same on spares (stops on the spare count, run 038), the all-layer ECO stage with every cell locked, the masks against release 1.4 with front-end changes allowed only on its fill, the same refusing an Activ rectangle elsewhere, frozen, equivalence and RTL checks of `signoff/fcrx_cut.toml`, the picture, and the whole ECO release (`make signoff` runs it after release 1.4) |
 | `make gds-compare`, `gds-compare-bad` | the masks that change between `GDS_BEFORE` and `GDS_AFTER`, and the same refusing a copy with an added Activ shape |
 | `make gate-rates` | each clock gate's share of enabled cycles in the workload run, with its registers |
 | `make write-port-hold` | the data-store write port's fast-corner hold, pin by pin, on the last sign-off run's parasitics |
