@@ -376,3 +376,12 @@ marks a figure that the stage does not give.
      - \-
      - 0
      - 299 gates, 214 moved loads (3 runs of the mapping); 436 cells added, 0 moved; frozen, equiv and rtl PASS; SIGNOFF PASS of the ECO configuration (30 checks, sign-off setup +0.239 ns, hold +0.038 ns, 29.02 mW); masks: Activ, GatPoly and Cont only on the fill of 1.4; extra DRC 0 markers
+   * - 040
+     - a90d18d
+     - release 1.5: make signoff on a clean clone (release 1.4, then the ECO with its mapping made again), then --release on the ECO
+     - +0.239
+     - \-
+     - +0.038
+     - \-
+     - 0
+     - SIGNOFF PASS for fcrx (30) and fcrx_cut (30), every own check passing; --release on fcrx_cut: SIGNOFF PASS (31); the edit list and ECO DEF the same as run 039
