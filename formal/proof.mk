@@ -60,9 +60,11 @@ proof:
 # ------------------------------------------------------------------------------
 
 # Passes only if the proof fails with a header that waits more than the bound
-# on the release 1.2 unit and on this tree's unit with the cut started
-# regardless of open headers, and if the read-side proof fails on a FIFO whose
-# head register loads in every cycle in which the FIFO is not empty
+# on the release 1.2 unit and on this tree's unit with its cut no longer
+# cancelled by a lookup request, and if the read-side proof fails on a FIFO
+# whose head register loads in every cycle in which the FIFO is not empty
+CUT_CANCEL_OFF := assign cut_cancel    = 1'b0;
+
 proof-bad:
 	@mkdir -p $(PROOF_DIR)
 	@status=0; \
@@ -72,9 +74,9 @@ proof-bad:
 	(cd formal && $(SBY) -f -d $(PROOF_DIR)/stall_open --setup seq_stall.sby open) \
 	  > $(PROOF_DIR)/stall_open.log 2>&1 || status=1; \
 	unit=$(PROOF_DIR)/stall_open/src/fcrx_seq.sv; \
-	grep -q '& ~(|header_open)$$' $$unit || status=1; \
-	sed -i '/& ~(|header_open)$$/d' $$unit; \
-	! grep -q '~(|header_open)' $$unit || status=1; \
+	grep -q '^  assign cut_cancel    = |lookup_request;$$' $$unit || status=1; \
+	sed -i "s/^  assign cut_cancel    = |lookup_request;$$/  $(CUT_CANCEL_OFF)/" $$unit; \
+	grep -qF "$(CUT_CANCEL_OFF)" $$unit || status=1; \
 	for run in old open; do \
 	  $(SBY) $(PROOF_DIR)/stall_$$run >> $(PROOF_DIR)/stall_$$run.log 2>&1; \
 	  result=$$(head -1 $(PROOF_DIR)/stall_$$run/status 2>/dev/null | cut -d' ' -f1); \
@@ -83,7 +85,7 @@ proof-bad:
 	  if [ -f $$trace ]; then stall=$$($(call trace_stall,$$trace)); fi; \
 	  case $$run in \
 	    old)  unit_name="release 1.2 unit" ;; \
-	    open) unit_name="unit without the open-header cut rule" ;; \
+	    open) unit_name="unit without the cut cancellation" ;; \
 	  esac; \
 	  echo "stall proof on the $$unit_name: $${result:-none}, failing trace stall $$stall cycles"; \
 	  if [ "$$result" != FAIL ] || [ "$$stall" -le $(PROOF_BOUND) ]; then \
@@ -99,51 +101,5 @@ proof-bad:
 	echo "read-side proof on the FIFO that loads whenever not empty: $${result:-none}"; \
 	if [ "$$result" != FAIL ]; then \
 	  echo "proof-bad: the read-side proof did not fail"; status=1; \
-	fi; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
-#  Release 1.5: the proof on the patched copy of the sequence unit
-# ------------------------------------------------------------------------------
-
-# The patched unit has no header_open register, and its proof reads it as
-# the release 1.2 unit is read. Its bad input is the unit whose cut a
-# lookup request no longer cancels, which must fail with a stall above the
-# bound.
-CUT_PROOF_DIR  := $(PROOF_DIR)/cut
-CUT_CANCEL_OFF := assign cut_cancel    = 1'b0;
-
-.PHONY: cut-proof cut-proof-bad
-
-cut-proof: $(CUT_SRC)/design.json
-	@mkdir -p $(CUT_PROOF_DIR)
-	@status=0; \
-	(cd $(CUT_SRC)/formal && $(SBY) -f --sequential --prefix $(CUT_PROOF_DIR)/stall seq_stall.sby prove cover) \
-	  > $(CUT_PROOF_DIR)/stall.log 2>&1 || status=1; \
-	for task in stall_prove stall_cover; do \
-	  result=$$(head -1 $(CUT_PROOF_DIR)/$$task/status 2>/dev/null | cut -d' ' -f1); \
-	  echo "$$task on the unit of release 1.5: $${result:-none}"; \
-	  [ "$$result" = PASS ] || status=1; \
-	done; \
-	grep -h 'summary: successful' $(CUT_PROOF_DIR)/stall_prove/logfile.txt | sed 's/^SBY [0-9:]* //'; \
-	exit $$status
-
-cut-proof-bad: $(CUT_SRC)/design.json
-	@mkdir -p $(CUT_PROOF_DIR)
-	@status=0; \
-	(cd $(CUT_SRC)/formal && $(SBY) -f -d $(CUT_PROOF_DIR)/stall_open --setup seq_stall.sby open) \
-	  > $(CUT_PROOF_DIR)/stall_open.log 2>&1 || status=1; \
-	unit=$(CUT_PROOF_DIR)/stall_open/src/fcrx_seq.sv; \
-	grep -q '^  assign cut_cancel    = |lookup_request;$$' $$unit || status=1; \
-	sed -i "s/^  assign cut_cancel    = |lookup_request;$$/  $(CUT_CANCEL_OFF)/" $$unit; \
-	grep -qF "$(CUT_CANCEL_OFF)" $$unit || status=1; \
-	$(SBY) $(CUT_PROOF_DIR)/stall_open >> $(CUT_PROOF_DIR)/stall_open.log 2>&1; \
-	result=$$(head -1 $(CUT_PROOF_DIR)/stall_open/status 2>/dev/null | cut -d' ' -f1); \
-	trace=$(CUT_PROOF_DIR)/stall_open/engine_0/trace.vcd; \
-	stall=0; \
-	if [ -f $$trace ]; then stall=$$($(call trace_stall,$$trace)); fi; \
-	echo "stall proof on the release 1.5 unit without the cut cancellation: $${result:-none}, failing trace stall $$stall cycles"; \
-	if [ $$status -ne 0 ] || [ "$$result" != FAIL ] || [ "$$stall" -le $(PROOF_BOUND) ]; then \
-	  echo "cut-proof-bad: the stall proof did not fail with a stall above $(PROOF_BOUND) cycle"; status=1; \
 	fi; \
 	exit $$status

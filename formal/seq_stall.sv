@@ -14,9 +14,9 @@ module fcrx_sram_context (
 endmodule
 
 // Every register of the unit runs on the core clock, and one formal step is
-// one core cycle. The release 1.2 unit has no header_open register, so its
-// run takes every header as open, and the head lemma then applies outside the
-// header state only.
+// one core cycle. This unit and that of release 1.2 have no header_open
+// register, so their runs take every header as open, and the head lemma then
+// applies outside the header state only.
 bind fcrx_seq seq_stall_check u_stall_check (
   .clk            (core_clk),
   .rst_n          (core_rst_n),

@@ -418,11 +418,11 @@ module fcrx_seq
   // ==========================================================================
 
   // One context SRAM access a cycle: a segment's row write first, then frame
-  // ends, then lookups, then descriptor reads. A segment blocks lookups from
-  // its row read to its row write, so no frame can start on the cut chain.
-  // A descriptor starts only in a cycle in which no header waits, and a cut
-  // only while no header is open (below). A header then waits at most for
-  // one access of the other port.
+  // ends, then lookups, then descriptor reads. A header's lookup request
+  // cancels a cut anywhere from its row read to its row write, so that no
+  // frame starts on a chain that is being cut and no header ever waits for
+  // a cut. A descriptor starts only in a cycle in which no header waits. A
+  // header then waits at most for one access of the other port.
   logic                  d1_valid;
   logic                  d1_segment;
   logic [ENTRY_BITS-1:0] d1_index;
@@ -434,16 +434,23 @@ module fcrx_seq
   logic [ENTRY_BITS-1:0] d3_index;
   logic                  segment_write;
   logic                  segment_busy;
+  logic                  cut_cancel;
+  logic                  cut_write;
+  logic                  cut_wanted;
+  logic                  cut_turn;
+  logic [1:0]            end_held;
+  logic [1:0]            end_guard;
   logic                  desc_start;
   logic                  desc_segment;
   logic                  segment_go;
-  logic [2:0]            segment_guard;
-  logic [5:0]            cut_spacing;
+  logic [1:0]            segment_guard;
   logic                  end_last;
   logic                  lookup_last;
 
   assign segment_write = d3_valid & d3_segment;
   assign segment_busy  = (d1_valid & d1_segment) | (d2_valid & d2_segment) | segment_write;
+  assign cut_cancel    = |lookup_request;
+  assign cut_write     = segment_write & ~cut_cancel;
 
   always_comb begin
     end_grant = 2'b00;
@@ -456,57 +463,46 @@ module fcrx_seq
     end
   end
 
-  // A cut starts only while neither port is inside a header (W0 taken, W5
-  // not yet granted) or holds its end word, so that its blocked lookups
-  // never fall on a waiting header and its row write delays an end word by
-  // one cycle at most. The header stall alone left the line FIFO no margin
-  // (DR20).
-  logic [1:0] header_open;
-  logic [1:0] ending;
+  // A cut starts whenever the trigger wants one and the guard has run out,
+  // except while a port carries the frame after one whose end word waited
+  // for a cut's row write, so that no row write falls on the end words of
+  // two frames in a row of one port (line FIFO budget).
+  assign cut_wanted = segment_needed & segment_candidate & segment_eligible;
+
+  assign segment_go = cut_wanted
+                    & (segment_guard == 2'd0)
+                    & ~(|end_guard);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      header_open <= 2'b00;
+      end_held  <= 2'b00;
+      end_guard <= 2'b00;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        header_open[p] <= core_ready
-                        & (state[p] == PORT_HEADER)
-                        & ~lookup_grant[p]
-                        & (header_open[p] | (word_pop[p] & head_header[p]));
+        end_held[p]  <= (segment_write & end_request[p]) | (end_held[p] & ~load_frame[p]);
+        end_guard[p] <= (end_held[p] & load_frame[p]) | (end_guard[p] & ~end_grant[p]);
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      ending[p] = (state[p] == PORT_ENDING) | ((state[p] == PORT_BODY) & head_end[p]);
-    end
-  end
-
-  assign segment_go = segment_needed
-                    & segment_candidate
-                    & segment_eligible
-                    & (segment_guard == 3'd0)
-                    & (cut_spacing == 6'd0)
-                    & ~(|header_open)
-                    & ~(|ending);
-
+  // Once a final descriptor has gone ahead of a wanted cut, the cut goes
+  // before any further final until it writes its row or is no longer wanted
   assign desc_start = ~hold
                     & ~dsc_req_valid
                     & ~d1_valid
                     & ~d2_valid
                     & ~d3_valid
-                    & (final_pending | segment_go)
+                    & ((final_pending & ~(cut_turn & cut_wanted)) | segment_go)
                     & ~(|end_grant)
                     & ~(|lookup_request);
 
-  assign desc_segment = ~final_pending;
+  assign desc_segment = ~final_pending | (cut_turn & cut_wanted);
 
   // The key mux select comes from the requests alone, so the match path
   // does not wait for the slot decision.
   logic lookup_allowed;
 
-  assign lookup_allowed = ~segment_busy & (end_grant == 2'b00);
+  assign lookup_allowed = ~(segment_busy & ~cut_cancel) & (end_grant == 2'b00);
   assign lookup_port    = lookup_request[1] & (~lookup_request[0] | ~lookup_last);
   assign lookup_valid   = lookup_allowed & (|lookup_request);
 
@@ -607,8 +603,8 @@ module fcrx_seq
       ctx_write     <= 1'b0;
       ctx_use_match <= 1'b0;
     end else begin
-      ctx_enable    <= segment_write | (end_committed & end_any) | desc_start | lookup_valid;
-      ctx_write     <= segment_write | (end_committed & end_any);
+      ctx_enable    <= cut_write | (end_committed & end_any) | desc_start | lookup_valid;
+      ctx_write     <= cut_write | (end_committed & end_any);
       ctx_use_match <= lookup_valid;
     end
   end
@@ -722,7 +718,7 @@ module fcrx_seq
   assign desc_bytes = row.next_offset[15:0] - dsc_req_offset[15:0];
   assign dsc_accept = dsc_req_valid & dsc_req_ready;
 
-  assign segment_cut        = segment_write;
+  assign segment_cut        = cut_write;
   assign segment_cut_index  = d3_index;
   assign segment_cut_start  = dsc_req_offset + {17'd0, desc_bytes[14:6], 6'd0};
   assign final_issued       = dsc_accept & dsc_req_last;
@@ -735,33 +731,30 @@ module fcrx_seq
       d3_valid      <= 1'b0;
       dsc_req_valid <= 1'b0;
       segment_guard <= '0;
-      cut_spacing   <= '0;
+      cut_turn      <= 1'b0;
     end else begin
       d1_valid <= desc_start;
-      d2_valid <= d1_valid;
-      d3_valid <= d2_valid;
-      if (d3_valid) begin
+      d2_valid <= d1_valid & ~(d1_segment & cut_cancel);
+      d3_valid <= d2_valid & ~(d2_segment & cut_cancel);
+      if (d3_valid & ~(d3_segment & cut_cancel)) begin
         dsc_req_valid <= 1'b1;
       end else if (dsc_accept) begin
         dsc_req_valid <= 1'b0;
       end
 
-      // host_pages follows an accepted segment a few cycles later, and the
+      // host_pages follows an accepted segment one cycle later, and the
       // longest-chain choice follows a frame end two cycles later
-      if (dsc_accept & ~dsc_req_last) begin
-        segment_guard <= 3'd4;
-      end else if (end_any) begin
-        segment_guard <= 3'd2;
-      end else if (segment_guard != 3'd0) begin
-        segment_guard <= segment_guard - 3'd1;
+      if (end_any | (dsc_accept & ~dsc_req_last)) begin
+        segment_guard <= 2'd2;
+      end else if (segment_guard != 2'd0) begin
+        segment_guard <= segment_guard - 2'd1;
       end
 
-      // Cuts start at least 64 cycles apart, so that no frame's header and
-      // end words, nor those of the next frame, wait for two cuts (DR20)
-      if (desc_start & desc_segment) begin
-        cut_spacing <= 6'd63;
-      end else if (cut_spacing != 6'd0) begin
-        cut_spacing <= cut_spacing - 6'd1;
+      // turn of a waiting cut, kept through a cancelled cut
+      if (cut_write | ~cut_wanted) begin
+        cut_turn <= 1'b0;
+      end else if (desc_start & ~desc_segment) begin
+        cut_turn <= 1'b1;
       end
     end
   end
@@ -872,5 +865,58 @@ module fcrx_seq
       (lookup_request[p] && $past(header_waiting[p], 1))
       |-> lookup_grant[p]);
   end
+
+  // ==========================================================================
+  //  Cut waits
+  // ==========================================================================
+
+  // A wanted cut starts and writes its row within CUT_HOLD_BOUND cycles,
+  // counted over the cycles in which only frames hold it: no descriptor is
+  // pending, under way or refused, no final may go first and no end guard
+  // runs. At most one final descriptor goes ahead of it. A header never
+  // waits for a cut.
+  localparam int CUT_HOLD_BOUND = 48;
+
+  logic       cut_waiting;
+  logic       frames_hold;
+  logic [7:0] cut_hold;
+  logic [1:0] finals_ahead;
+
+  assign cut_waiting = cut_wanted | (d1_valid & d1_segment) | (d2_valid & d2_segment) | segment_write;
+  assign frames_hold = cut_wanted
+                     & ~(|end_guard)
+                     & ~(final_pending & ~cut_turn)
+                     & ~hold
+                     & ~dsc_req_valid
+                     & ~d1_valid
+                     & ~d2_valid
+                     & ~d3_valid
+                     & ~desc_start;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cut_hold     <= '0;
+      finals_ahead <= '0;
+    end else if (cut_write | ~cut_waiting) begin
+      cut_hold     <= '0;
+      finals_ahead <= '0;
+    end else begin
+      if (frames_hold && cut_hold != 8'hff) begin
+        cut_hold <= cut_hold + 8'd1;
+      end
+      if (desc_start && !desc_segment && cut_wanted && finals_ahead != 2'd3) begin
+        finals_ahead <= finals_ahead + 2'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_ready)
+    cut_hold <= 8'(CUT_HOLD_BOUND));
+
+  assert property (@(posedge core_clk) disable iff (!core_ready)
+    finals_ahead <= 2'd1);
+
+  assert property (@(posedge core_clk) disable iff (!core_ready)
+    (|lookup_request) |-> ((|lookup_grant) | (|end_grant)));
 
 endmodule
