@@ -251,7 +251,8 @@ module fcrx
   logic [1:0]            ev_discard;
   logic                  ev_sequence;
   logic                  ev_segment;
-  logic                  ev_timeout;
+  logic [5:0]            ev_timeout;
+  logic                  segment_done;
   logic                  st_read_err;
   logic                  st_return_err;
   logic [8:0]            st_free_pages;
@@ -392,10 +393,7 @@ module fcrx
     .dsc_req_entry      (dsc_req_entry),
     .ev_good            (ev_good),
     .ev_rollback        (ev_rollback),
-    .ev_discard         (ev_discard),
-    .ev_sequence        (ev_sequence),
-    .ev_segment         (ev_segment),
-    .ev_timeout         (ev_timeout)
+    .ev_discard         (ev_discard)
   );
 
   fcrx_xchg u_xchg (
@@ -444,7 +442,8 @@ module fcrx
     .cfg_timeout_tick   (cfg_timeout_tick),
     .free_entries       (free_entries),
     .entries_closing    (entries_closing),
-    .st_free_entries    (st_free_entries)
+    .st_free_entries    (st_free_entries),
+    .ev_timeout         (ev_timeout)
   );
 
   fcrx_bufmgr u_bufmgr (
@@ -539,6 +538,7 @@ module fcrx
     .dsc_req_entry        (dsc_req_entry),
     .entry_free_valid     (entry_free_valid),
     .entry_free_index     (entry_free_index),
+    .segment_done         (segment_done),
     .link_read_valid      (link_read_valid),
     .link_read_page       (link_read_page),
     .link_read_chain      (link_read_chain),
@@ -572,6 +572,10 @@ module fcrx
     .host_ret_page        (host_ret_page),
     .host_irq             (host_irq)
   );
+
+  // Descriptors count once the host has taken their last word
+  assign ev_sequence = entry_free_valid;
+  assign ev_segment  = segment_done;
 
   fcrx_apb u_apb (
     .apb_clk            (apb_clk),

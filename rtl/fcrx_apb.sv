@@ -31,7 +31,7 @@ module fcrx_apb (
   input  logic [1:0]  ev_discard,
   input  logic        ev_sequence,
   input  logic        ev_segment,
-  input  logic        ev_timeout,
+  input  logic [5:0]  ev_timeout,
   input  logic        st_hold,
   input  logic        st_read_err,
   input  logic        st_return_err,

@@ -35,7 +35,7 @@ module fcrx_apb_core
   input  logic [1:0]  ev_discard,
   input  logic        ev_sequence,
   input  logic        ev_segment,
-  input  logic        ev_timeout,
+  input  logic [5:0]  ev_timeout,
   input  logic        st_hold,
   input  logic        st_read_err,
   input  logic        st_return_err,
@@ -57,6 +57,7 @@ module fcrx_apb_core
   logic                read_clk;
   logic                cmd_clear_counters;
   logic [COUNTERS-1:0] events;
+  logic [5:0]          increment [COUNTERS];
   logic [15:0]         counter [COUNTERS];
   logic [31:0]         selected;
 
@@ -110,10 +111,18 @@ module fcrx_apb_core
     end
   end
 
-  // Event counters; a clear wins over an event in the same cycle
-  assign events = {ev_timeout, ev_segment, ev_sequence,
+  // Event counters; a clear wins over an event in the same cycle. TIMEOUTS
+  // adds every entry that the idle timeout closes in the cycle.
+  assign events = {(ev_timeout != 6'd0), ev_segment, ev_sequence,
                    ev_discard[1], ev_rollback[1], ev_good[1],
                    ev_discard[0], ev_rollback[0], ev_good[0]};
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS - 1; i++) begin
+      increment[i] = 6'(events[i]);
+    end
+    increment[COUNTERS - 1] = ev_timeout;
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;
@@ -132,7 +141,7 @@ module fcrx_apb_core
       end else if (cmd_clear_counters) begin
         count <= 16'd0;
       end else if (events[i]) begin
-        count <= count + 16'd1;
+        count <= count + 16'(increment[i]);
       end
     end
 

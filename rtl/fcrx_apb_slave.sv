@@ -51,6 +51,7 @@ module fcrx_apb_slave
   logic        write_timeout;
   logic        write_irq;
   logic        write_ctrl;
+  logic        ctrl_setup;
   logic [31:0] local_data;
 
   logic [23:0] timeout_value;
@@ -122,7 +123,11 @@ module fcrx_apb_slave
     end
   end
 
-  assign write_ctrl    = finish & apb_pwrite & low_page & (index == INDEX_CTRL);
+  // A CTRL write that met the core in reset was answered with an error at
+  // its setup and has no effect, even if the core comes out of reset before
+  // the access ends.
+  assign ctrl_setup    = setup & apb_pwrite & low_page & (index == INDEX_CTRL);
+  assign write_ctrl    = finish & apb_pwrite & low_page & (index == INDEX_CTRL) & !apb_pslverr;
   assign write_timeout = finish & apb_pwrite & low_page & (index == INDEX_TIMEOUT);
   assign write_irq     = finish & apb_pwrite & low_page & (index == INDEX_IRQ_ENABLE);
 
@@ -276,6 +281,10 @@ module fcrx_apb_slave
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
         end
+      end else if (ctrl_setup && !core_alive_sync) begin
+        apb_prdata  <= 32'd0;
+        apb_pready  <= 1'b1;
+        apb_pslverr <= 1'b1;
       end else if (setup) begin
         apb_prdata <= local_data;
         apb_pready <= 1'b1;

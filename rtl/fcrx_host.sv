@@ -24,6 +24,7 @@ module fcrx_host (
   input  logic [5:0]  dsc_req_entry,
   output logic        entry_free_valid,
   output logic [5:0]  entry_free_index,
+  output logic        segment_done,
 
   // Buffer manager
   output logic        link_read_valid,
@@ -108,6 +109,7 @@ module fcrx_host (
     .claim_valid          (claim_valid),
     .claim_page           (claim_page),
     .dsc_done             (dsc_done),
+    .segment_done         (segment_done),
     .entry_free_valid     (entry_free_valid),
     .entry_free_index     (entry_free_index)
   );

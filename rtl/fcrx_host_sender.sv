@@ -42,6 +42,7 @@ module fcrx_host_sender (
   output logic        claim_valid,
   output logic [7:0]  claim_page,
   output logic        dsc_done,
+  output logic        segment_done,
   output logic        entry_free_valid,
   output logic [5:0]  entry_free_index
 );
@@ -250,9 +251,11 @@ module fcrx_host_sender (
       host_dsc_last    <= 1'b0;
       stream_end       <= 1'b0;
       dsc_done         <= 1'b0;
+      segment_done     <= 1'b0;
       entry_free_valid <= 1'b0;
     end else begin
       dsc_done         <= accept & stream_end;
+      segment_done     <= accept & stream_end & ~host_dsc_last;
       entry_free_valid <= accept & stream_end & host_dsc_last;
       case (phase)
         IDLE: begin

@@ -111,10 +111,7 @@ module fcrx_seq
   // Events
   output logic [1:0]            ev_good,
   output logic [1:0]            ev_rollback,
-  output logic [1:0]            ev_discard,
-  output logic                  ev_sequence,
-  output logic                  ev_segment,
-  output logic                  ev_timeout
+  output logic [1:0]            ev_discard
 );
 
   typedef enum logic [1:0] {
@@ -169,6 +166,7 @@ module fcrx_seq
   logic [1:0]            has_entry;
   logic [1:0]            first_frame;
   logic [1:0]            discard;
+  logic [1:0]            header_discard;
   logic [1:0]            seq_error;
   logic [1:0]            cut;
   logic [1:0]            fresh;
@@ -316,33 +314,35 @@ module fcrx_seq
     // frame context
     always_ff @(posedge core_clk) begin
       if (runt) begin
-        has_entry[p]   <= 1'b0;
-        first_frame[p] <= 1'b0;
-        discard[p]     <= 1'b1;
-        seq_error[p]   <= 1'b0;
-        cut[p]         <= 1'b0;
-        words[p]       <= '0;
+        has_entry[p]      <= 1'b0;
+        first_frame[p]    <= 1'b0;
+        discard[p]        <= 1'b1;
+        header_discard[p] <= 1'b0;
+        seq_error[p]      <= 1'b0;
+        cut[p]            <= 1'b0;
+        words[p]          <= '0;
       end else if (load_frame[p]) begin
-        has_entry[p]   <= ~s3_full;
-        first_frame[p] <= ~s3_hit & ~s3_full;
-        discard[p]     <= s3_full | ~sequence_ok;
-        seq_error[p]   <= s3_hit & ~sequence_ok;
-        cut[p]         <= 1'b0;
-        entry[p]       <= s3_index;
-        position[p]    <= chain_bytes[14:2];
-        fresh[p]       <= (chain_bytes[14:2] == 13'd0);
-        page[p]        <= row.tail_page;
-        head[p]        <= row.head_page;
-        chain_pages[p] <= s3_page_count;
-        first_word[p]  <= 1'b1;
-        words[p]       <= '0;
+        has_entry[p]      <= ~s3_full;
+        first_frame[p]    <= ~s3_hit & ~s3_full;
+        discard[p]        <= s3_full | ~sequence_ok;
+        header_discard[p] <= s3_full | ~sequence_ok;
+        seq_error[p]      <= s3_hit & ~sequence_ok;
+        cut[p]            <= 1'b0;
+        entry[p]          <= s3_index;
+        position[p]       <= chain_bytes[14:2];
+        fresh[p]          <= (chain_bytes[14:2] == 13'd0);
+        page[p]           <= row.tail_page;
+        head[p]           <= row.head_page;
+        chain_pages[p]    <= s3_page_count;
+        first_word[p]     <= 1'b1;
+        words[p]          <= '0;
       end else if (accept) begin
-        position[p]    <= position[p] + 13'd1;
-        page[p]        <= pay_page[p];
-        first_word[p]  <= 1'b0;
-        words[p]       <= words[p] + 10'd1;
+        position[p]       <= position[p] + 13'd1;
+        page[p]           <= pay_page[p];
+        first_word[p]     <= 1'b0;
+        words[p]          <= words[p] + 10'd1;
       end else if (no_page[p]) begin
-        cut[p]         <= 1'b1;
+        cut[p]            <= 1'b1;
       end
     end
 
@@ -790,7 +790,7 @@ module fcrx_seq
       dsc_req_ox_id      <= field_ox_id;
       dsc_req_seq_id     <= field_seq_id;
       dsc_req_port       <= field_port;
-      dsc_req_error      <= field_error;
+      dsc_req_error      <= field_error & ~d1_segment;
       dsc_req_timeout    <= field_timeout & ~d1_segment;
       dsc_req_offset     <= field_seg_start;
       dsc_req_page_count <= field_page_count;
@@ -813,21 +813,17 @@ module fcrx_seq
   //  Events
   // ==========================================================================
 
+  // A frame discarded at its header counts as a discard whatever its end. A
+  // runt never reaches its lookup and counts as a rollback.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ev_good     <= '0;
       ev_rollback <= '0;
       ev_discard  <= '0;
-      ev_sequence <= 1'b0;
-      ev_segment  <= 1'b0;
-      ev_timeout  <= 1'b0;
     end else begin
       ev_good     <= end_grant & {2{end_committed}};
-      ev_discard  <= end_grant & {2{end_good & ~end_committed}};
-      ev_rollback <= end_grant & {2{~end_good}};
-      ev_sequence <= dsc_accept & dsc_req_last;
-      ev_segment  <= dsc_accept & ~dsc_req_last;
-      ev_timeout  <= dsc_accept & dsc_req_last & dsc_req_timeout;
+      ev_discard  <= end_grant & {2{header_discard[end_port]}};
+      ev_rollback <= end_grant & {2{~end_committed & ~header_discard[end_port]}};
     end
   end
 

@@ -64,7 +64,10 @@ module fcrx_xchg
   // Entry resources
   output logic [5:0]            free_entries,
   output logic                  entries_closing,
-  output logic [5:0]            st_free_entries
+  output logic [5:0]            st_free_entries,
+
+  // Events
+  output logic [5:0]            ev_timeout
 );
 
   localparam int GROUPS = (EXCHANGES + 7) / 8;
@@ -95,6 +98,7 @@ module fcrx_xchg
   logic [EXCHANGES-1:0]  hit_vector;
   logic [EXCHANGES-1:0]  free_vector;
   logic [EXCHANGES-1:0]  alloc_vector;
+  logic [EXCHANGES-1:0]  timeout_vector;
   logic [ENTRY_BITS-1:0] hit_index;
   logic [ENTRY_BITS-1:0] free_index;
   logic                  hit_any;
@@ -254,6 +258,8 @@ module fcrx_xchg
     assign cut_here     = segment_cut & (segment_cut_index == ENTRY_BITS'(i));
     assign free_here    = entry_free_valid & (entry_free_index == 6'(i));
     assign timeout_here = tick & valid[i] & open[i] & ~in_flight[i] & ~(lookup_valid & hit_vector[i]) & (age[i] == 2'd3);
+
+    assign timeout_vector[i] = timeout_here;
 
     always_ff @(posedge state_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -513,5 +519,28 @@ module fcrx_xchg
   end
 
   assign st_free_entries = free_entries;
+
+  // ==========================================================================
+  //  Timeout events
+  // ==========================================================================
+
+  // Entries that went idle in one tick period close together at one tick,
+  // so the event carries how many closed.
+  logic [5:0] timeout_total;
+
+  always_comb begin
+    timeout_total = '0;
+    for (int i = 0; i < EXCHANGES; i++) begin
+      timeout_total = timeout_total + 6'(timeout_vector[i]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_timeout <= '0;
+    end else begin
+      ev_timeout <= timeout_total;
+    end
+  end
 
 endmodule
