@@ -315,7 +315,7 @@ reason = "asynchronous assertion, release through the APB-clock reset synchroniz
 [[crossing]]
 scheme = "reset"
 from   = ["core_ready", "line_ready", "u_apb.u_core.core_alive"]
-reason = "each domain's out-of-reset flag clears the other domains' crossing logic asynchronously and is released through their synchronizers (Specification, section 6.2)"
+reason = "each domain's out-of-reset flag is a plain flop, cleared by its own domain's synchronized reset, that the other domains read only through a two-flop synchronizer (Specification, section 6.2)"
 
 [[crossing]]
 scheme = "qualified"
