@@ -33,16 +33,16 @@ driven by a flop of its clock domain, except ``scan_out``.
 The clocks and resets are listed in the table below. A reset is asserted
 asynchronously and released through a synchronizer in its own domain.
 
-==============  =====  =====  =====  ==================================================
+==============  =====  =====  =====  =================================================================
 Name            Dir    Width  Clock  Description
-==============  =====  =====  =====  ==================================================
-``line_clk``    in     1      none   Word clock of both PCS ports, 106.25 MHz (9.411 ns)
+==============  =====  =====  =====  =================================================================
+``line_clk``    in     1      none   Word clock of both PCS ports, 106.25 MHz (9.411 ns) within 100 ppm
 ``line_rst_n``  in     1      async  Line domain reset, low active
-``core_clk``    in     1      none   Core clock, 119.5 MHz (8.368 ns)
+``core_clk``    in     1      none   Core clock, 119.5 MHz (8.368 ns) within 100 ppm
 ``core_rst_n``  in     1      async  Core domain reset, low active
 ``apb_clk``     in     1      none   APB clock, 50 MHz (20 ns)
 ``apb_rst_n``   in     1      async  APB domain reset, low active
-==============  =====  =====  =====  ==================================================
+==============  =====  =====  =====  =================================================================
 
 1.2  PCS ports
 --------------
@@ -170,22 +170,22 @@ the EOF is taken as the CRC and is not payload. Words outside a frame
 The header words are given below. Fields marked as unchecked are carried
 through the CRC and otherwise ignored.
 
-======  =============  ============================================================
+======  =============  ==============================================================================================
 Word    Bits           Field
-======  =============  ============================================================
+======  =============  ==============================================================================================
 W0      ``[31:24]``    R_CTL, unchecked
 W0      ``[23:0]``     D_ID, unchecked
 W1      ``[31:24]``    CS_CTL, unchecked
 W1      ``[23:0]``     S_ID, part of the exchange key
 W2      ``[31:24]``    TYPE, unchecked
-W2      ``[23:0]``     F_CTL. Bit 19 is End_Sequence, bits 1:0 are the fill byte count
+W2      ``[23:0]``     F_CTL. Bit 19 is End_Sequence, bits 1:0 are the fill byte count, the other bits are unchecked
 W3      ``[31:24]``    SEQ_ID, part of the exchange key
 W3      ``[23:16]``    DF_CTL, unchecked
 W3      ``[15:0]``     SEQ_CNT
 W4      ``[31:16]``    OX_ID, part of the exchange key
 W4      ``[15:0]``     RX_ID, unchecked
 W5      ``[31:0]``     Parameter, always taken as the relative offset in bytes
-======  =============  ============================================================
+======  =============  ==============================================================================================
 
 The byte count of a frame is 4 times its payload words less the fill byte
 count. A frame without payload words has a byte count of 0 whatever its fill
@@ -211,23 +211,24 @@ frame to its sequence. Every other end rolls the frame back, so its payload
 is dropped, its new pages are freed and its entry is left as it was before
 the frame.
 
-===============================================  ===========  ==========================================
-Frame end                                        Outcome      Counted in
-===============================================  ===========  ==========================================
-EOFn or EOFt, 6 header words seen, CRC good      good         ``x_GOOD``
-EOFa                                             roll back    ``x_ROLLBACK``
-EOFni                                            roll back    ``x_ROLLBACK``
-EOFn or EOFt with a bad CRC                      roll back    ``x_ROLLBACK``
-EOF after fewer than 6 header words (runt)       roll back    ``x_ROLLBACK``
-SOF inside the frame                             cut off      ``x_ROLLBACK``, the SOF starts a new frame
-Idle, R_RDY or other primitive inside the frame  cut off      ``x_ROLLBACK``
-Invalid word inside the frame                    cut off      ``x_ROLLBACK``
-``pcs_x_sync`` low inside the frame              cut off      ``x_ROLLBACK``
-A 536th data word after the SOF (too long)       cut off      ``x_ROLLBACK``
-No free page for the next payload word           cut off      ``x_ROLLBACK``
-Line FIFO full (section 2.6)                     cut off      ``x_ROLLBACK``
-Line reset, or the link closing (section 9.1)    dropped      not counted
-===============================================  ===========  ==========================================
+==========================================================  =========  ==========================================
+Frame end                                                   Outcome    Counted in
+==========================================================  =========  ==========================================
+EOFn or EOFt, 6 header words seen, CRC good                 good       ``x_GOOD``
+EOFa                                                        roll back  ``x_ROLLBACK``
+EOFni                                                       roll back  ``x_ROLLBACK``
+EOFn or EOFt with a bad CRC                                 roll back  ``x_ROLLBACK``
+EOF after fewer than 6 header words (runt)                  roll back  ``x_ROLLBACK``
+SOF inside the frame                                        cut off    ``x_ROLLBACK``, the SOF starts a new frame
+Idle, R_RDY or other primitive inside the frame             cut off    ``x_ROLLBACK``
+Invalid word inside the frame                               cut off    ``x_ROLLBACK``
+``pcs_x_sync`` low inside the frame                         cut off    ``x_ROLLBACK``
+A 536th data word after the SOF (too long)                  cut off    ``x_ROLLBACK``
+No free page for the next payload word                      cut off    ``x_ROLLBACK``
+Line FIFO full (section 2.6)                                cut off    ``x_ROLLBACK``
+Line reset, or the link closing, before the frame's lookup  dropped    not counted
+Line reset after the frame's lookup (section 9.2)           roll back  ``x_ROLLBACK``
+==========================================================  =========  ==========================================
 
 After a cut-off the rest of the frame is outside a frame and is ignored up
 to the next SOF. A frame that ends, or is cut off, before its second data
@@ -236,7 +237,8 @@ dropped by the front end, counted nowhere, and its R_RDY is sent as usual.
 
 A frame can also be discarded by the core at its header, for a sequence
 error or a full exchange table (section 3). A discarded frame takes no
-pages, is counted in ``x_DISCARD`` only, and gets its R_RDY as usual.
+pages, is counted in ``x_DISCARD`` only, whatever its end (a line reset
+after its lookup included), and gets its R_RDY as usual.
 
 2.5  Credits and R_RDY
 ----------------------
@@ -252,17 +254,19 @@ An R_RDY is sent by raising ``pcs_x_r_rdy`` for one line cycle. Pulses can
 come in consecutive line cycles, and each pulse stands for one R_RDY.
 
 For a frame that the core sees, the R_RDY is sent once the core releases the
-credit. The core releases it when the frame has ended and the store has
-room for a further maximum frame (section 3.4). When the conditions of
-section 3.4 hold at the frame's end, the R_RDY pulse starts at most 32 line cycles after the EOF
-(or the word that cut the frame off) is on ``pcs_x_data``. Otherwise it
-follows when pages come free. Credits of one port are counts, so they are
-released in frame order. Two releases in adjacent core cycles give two
-pulses, which are never merged.
+credit. The core releases it when the frame has ended and the store has room
+for a further maximum frame (section 3.4). When the conditions of section
+3.4 hold at the frame's end, the R_RDY pulse starts at most 32 line cycles
+after the EOF (or the word that cut the frame off) is on ``pcs_x_data``,
+unless a frame end of the other port takes the only release that the
+conditions allow (section 3.4). Otherwise it follows when pages come free.
+Credits of one port are counts, so they are released in frame order. Two
+releases in adjacent core cycles give two pulses, which are never merged.
 
 For a frame that the front end drops, the front end sends the R_RDY itself,
-at most 16 line cycles after the frame is dropped. As a result, once every
-frame has ended and the store has room, each sender is back at 3 credits.
+at most 16 line cycles after the word that ends the frame. As a result, once
+every frame has ended and the store has room, each sender is back at 3
+credits.
 
 2.6  Frame rate and line FIFO
 -----------------------------
@@ -274,17 +278,18 @@ separate an EOF from the next SOF, as a Fibre Channel transmitter sends
 them, and when the host serves descriptors and pages as section 3.7 gives.
 The Specification derives the FIFO depth for this gap.
 
-If a sender keeps to shorter gaps for long, a line FIFO can fill. The front
-end keeps one FIFO word for the end of the frame, so it then cuts the frame
-off (counted in ``x_ROLLBACK``) and ignores the rest of it. A frame whose
-first header word already finds no room is dropped by the front end and gets
-its R_RDY from it. Neither happens with the gaps given above. The core takes
-a header's row read at most 1 core cycle after the header is complete, and
-a segment cut never starts while a header or the end of a frame is under
-way. The Specification, section 11.1, gives the longest time that a word
-stays in the FIFO, which keeps the FIFO two words below the limit. In
-releases 1.1 and 1.2 a header could wait 7 cycles, and the budget counted
-one word more than the depth.
+Shorter gaps are a sender error, and the RTL's line FIFO margin assertion
+may fail on them in simulation. If a sender keeps to shorter gaps for long,
+a line FIFO can fill. The front end keeps one FIFO word for the end of the
+frame, so it then cuts the frame off (counted in ``x_ROLLBACK``) and ignores
+the rest of it. A frame whose first header word already finds no room is
+dropped by the front end and gets its R_RDY from it. Neither happens with
+the gaps given above. The core takes a header's row read at most 1 core
+cycle after the header is complete, and a segment cut never starts while a
+header or the end of a frame is under way. The Specification, section 11.1,
+gives the longest time that a word stays in the FIFO, which keeps the FIFO
+two words below the limit. In releases 1.1 and 1.2 a header could wait 7
+cycles, and the budget counted one word more than the depth.
 
 
 3  Sequence assembly
@@ -327,11 +332,13 @@ holds:
 
 * SEQ_CNT is not the last committed SEQ_CNT plus 1, modulo 65,536,
 * the relative offset is not the last committed offset plus that frame's
-  byte count,
+  byte count, modulo 2^32,
 * the relative offset less the start offset is not a multiple of 4.
 
 A rolled-back frame changes nothing in its entry and does not mark an error.
 The frames after it are then out of order and are discarded by these checks.
+A frame that fails these checks marks the error only if its end is good,
+and counts in ``x_DISCARD`` whatever its end.
 A frame that passes the checks commits even in a sequence that is marked in
 error. The error mark stays until the final descriptor, which reports it.
 Note that a frame with fill bytes, other than the last of its sequence,
@@ -340,12 +347,13 @@ makes the next frame fail the third check.
 3.3  Payload placement
 ----------------------
 
-The data of an entry starts at byte 0 of its first page. The payload word with
-index ``i`` in a frame (from 0) is word
-``j = (relative offset - start offset) / 4 + i`` of the entry's data. It is
-stored unchanged in 64-bit word ``j / 2`` of the entry's chain of
-pages, in bits ``[31:0]`` for even ``j`` and ``[63:32]`` for odd ``j``. The
-chain page is ``(j / 2) / 8`` and the word in that page is ``(j / 2) mod 8``.
+The data of an entry starts at byte 0 of its first page. The payload word
+with index ``i`` in a frame (from 0) is word ``j = (relative offset - start
+offset) / 4 + i`` of the entry's data, with the difference taken modulo
+2^32. It is stored unchanged in 64-bit word ``j / 2`` of the entry's chain
+of pages, in bits ``[31:0]`` for even ``j`` and ``[63:32]`` for odd ``j``.
+The chain page is ``(j / 2) / 8`` and the word in that page is ``(j / 2) mod
+8``.
 
 As a result, byte ``b`` of a descriptor's data is in chain page ``b / 64``,
 64-bit word ``(b mod 64) / 8``, at bits ``[8 x q + 7 : 8 x q]`` of
@@ -405,13 +413,14 @@ segment is cut when
   committed data.
 
 Of those entries, the one with the most committed pages is cut (between
-equal entries the choice is free). The cut takes every full page from the head of the chain. A page
-that is part filled stays as the first page of the entry's chain, and the
-start offset of the entry moves on by 64 bytes for each page cut. The cut
-pages go out in a segment descriptor (``last`` low), and ``D`` grows by their
-number. Cuts are made one at a time and the condition is tested again after
-each. From release 1.5 a cut gives way to every header, and it waits while
-a final descriptor that may go first is sent, for 2 core cycles after each
+equal entries the choice is free). The cut takes every full page from the
+head of the chain. A page that is part filled stays as the first page of the
+entry's chain, and the start offset of the entry moves on by 64 bytes for
+each page cut. The cut pages go out in a segment descriptor (``last`` low),
+and ``D`` grows by their number. Cuts are made one at a time and the
+condition is tested again after each. No segment is cut in HOLD (section
+9.3). From release 1.5 a cut gives way to every header, and it waits while a
+final descriptor that may go first is sent, for 2 core cycles after each
 frame end and each segment, and while a port carries the frame after one
 whose end a cut delayed. A wanted cut is made within 48 core cycles of the
 cycles in which only frames hold it, and at most one final descriptor is
@@ -449,9 +458,9 @@ A sequence ends, and its entry is closed, in one of three ways.
 
 Frame activity is a frame of the entry starting or ending. The tick period
 ``T`` is set by the ``TIMEOUT`` register in core cycles (0 turns the timeout
-off). An open entry with no frame in flight times out between ``3 x T`` and
-``4 x T`` core cycles after its last activity. Closed entries never time
-out.
+off). An open entry with no frame past its lookup times out between ``3 x
+T`` and ``4 x T`` core cycles after its last activity. Closed entries never
+time out.
 
 The host returns every page of every descriptor, error and timeout
 descriptors included.
@@ -653,9 +662,9 @@ page are undefined.
 
 The descriptors of one sequence are sent in data order: its segments as
 they are cut, then its final descriptor. The order between sequences is
-free. A final descriptor waiting for the host goes before any new segment,
-and of several final descriptors the one of the lowest exchange entry goes
-first. The pages of a descriptor
+free. Final descriptors go before segments, lowest exchange entry first,
+but once a final has started while a segment is wanted, that segment goes
+before any further final (section 3.5). The pages of a descriptor
 become host-owned when its last word is accepted, and stay host-owned until
 the host returns them. The core never writes a host-owned page.
 
@@ -714,6 +723,9 @@ cause is set:
 ``host_irq = (IRQ_ENABLE.HOLD & STATUS.HOLD) | (IRQ_ENABLE.READ_ERR &
 STATUS.READ_ERR) | (IRQ_ENABLE.RETURN_ERR & STATUS.RETURN_ERR)``
 
+A read or return that sets ``READ_ERR`` or ``RETURN_ERR`` sets it at most 2
+core cycles after it is taken.
+
 It is low during a core reset. A change of ``STATUS`` shows on ``host_irq``
 within 2 core cycles, and a write to ``IRQ_ENABLE`` within 16 ``apb_clk``
 cycles after the access completes.
@@ -732,15 +744,15 @@ without an error. Bits not listed read as 0 and ignore writes.
 Registers of the APB domain (``ID``, ``CTRL``, ``TIMEOUT``, ``IRQ_ENABLE``)
 complete without a wait state. Registers of the core domain, marked "core"
 in the map, are read through a request and acknowledge crossing.
-``apb_pready`` stays low until the value arrives, at most 16 ``apb_clk``
-cycles after the setup phase. All fields of one core register are sampled in
-the same core cycle. Writes to core registers are ignored at once, without
-an error.
+``apb_pready`` stays low until the value arrives, with at most 15 wait
+states. All fields of one core register are sampled in the same core cycle.
+Writes to core registers are ignored at once, without an error.
 
 While the core is in reset, a read of a core register completes with
-``apb_prdata`` 0 and ``apb_pslverr`` high, also within 16 cycles. A read that
-is under way when the core reset starts completes either with the value or
-with this error. ``apb_pslverr`` is low for every other access.
+``apb_prdata`` 0 and ``apb_pslverr`` high, also with at most 15 wait states.
+A read that is under way when the core reset starts completes either with
+the value or with this error. ``apb_pslverr`` is low for every other access
+except the ``CTRL`` write below.
 ``apb_prdata`` is defined only in the cycle in which a read completes.
 
 ``CTRL`` writes and changes of ``TIMEOUT`` and ``IRQ_ENABLE`` cross to the
@@ -749,7 +761,10 @@ completes. Writes take effect in the order in which they complete. Reads
 cross separately, so a read of a core register sees the effect of a write
 only if it starts 16 ``apb_clk`` cycles or more after that write completed.
 A ``CTRL`` write during a core reset, or before the APB side sees the core
-out of reset (section 9.5), is lost without an error.
+out of reset (section 9.5), completes without a wait state with
+``apb_pslverr`` high and has no effect. A ``CTRL`` write whose setup phase
+is the last cycle before the APB side sees a core reset completes without
+the error, and has no effect either.
 
 8.2  Register map
 -----------------
@@ -826,7 +841,8 @@ header counts only in ``x_DISCARD``, whatever its end. ``SEQUENCES`` and
 ``TIMEOUTS`` counts when the entry is closed. If an error occurs in the core
 cycle in which ``CLEAR_STATUS`` acts, its bit stays set. If a counted event
 occurs in the cycle in which ``CLEAR_COUNTERS`` acts, the order is free, so
-the counter reads 0 or 1 afterwards.
+the counter reads 0 or the events of that cycle afterwards. ``TIMEOUTS``
+adds every entry that closes in a cycle.
 
 
 9  Resets
@@ -853,12 +869,13 @@ meanwhile. ``STATUS.LINK_UP`` shows the core's view of the link.
 ---------------------
 
 During a line reset both front ends ignore their words and hold
-``pcs_a_r_rdy`` and ``pcs_b_r_rdy`` low, and both line FIFOs are emptied. The
-core sees the link close and rolls back the frames it has in flight (counted
-in ``x_ROLLBACK``). It forgets the credits it was withholding and keeps
-everything it has committed. Open entries stay open and can time out.
-Descriptors, reads, page returns and the registers go on as usual, and
-``STATUS.LINK_UP`` reads 0 until the link opens again.
+``pcs_a_r_rdy`` and ``pcs_b_r_rdy`` low, and both line FIFOs are emptied.
+The core sees the link close, rolls back the frames past their lookup
+(counted in ``x_ROLLBACK``, or in ``x_DISCARD`` for a frame discarded at its
+header) and drops the others uncounted. It forgets the credits it was
+withholding and keeps everything it has committed. Open entries stay open
+and can time out. Descriptors, reads, page returns and the registers go on
+as usual, and ``STATUS.LINK_UP`` reads 0 until the link opens again.
 
 After the line reset each sender holds 3 credits again. The store may then
 hold fewer than ``R`` free pages, and section 3.4 gives what follows.
@@ -880,13 +897,15 @@ credit that they owe, those of frames that the core had seen included. Each
 sender gets all 3 of its credits back within 16 line cycles after the reset
 starts.
 
-After the reset the core is in HOLD. It takes frames and assembles sequences,
-but queues its descriptors without sending them, until ``CTRL.RESUME`` is
-written. While in HOLD the core ignores page returns without an error, and a
-read sets ``STATUS.READ_ERR``, because no page is host-owned. With the
-default ``IRQ_ENABLE``, ``host_irq`` is high during HOLD. Pages that the host
-held before the reset belong to no descriptor after it, and the host must
-drop them before it writes ``RESUME``.
+After the reset the core is in HOLD. It takes frames and assembles
+sequences, but queues its descriptors without sending them until
+``CTRL.RESUME`` is written, and cuts no segment, so the first descriptor of
+a long sequence after RESUME can hold up to 256 pages. While in HOLD the
+core ignores page returns without an error, and a read sets
+``STATUS.READ_ERR``, because no page is host-owned. With the default
+``IRQ_ENABLE``, ``host_irq`` is high during HOLD. Pages that the host held
+before the reset belong to no descriptor after it, and the host must drop
+them before it writes ``RESUME``.
 
 9.4  APB reset alone
 --------------------
@@ -917,7 +936,8 @@ Core reset         ``host_rd_ready`` and ``host_ret_ready`` rise at most 4 core 
                    ``CTRL.RESUME``. The link opens at most 16 line cycles after ``core_rst_n`` rises (with the
                    line domain out of reset). The APB side sees the core out of reset at most 6 ``apb_clk``
                    cycles after ``core_rst_n`` rises. A core register read that starts earlier may complete
-                   with ``apb_pslverr``, and a ``CTRL`` write before then is lost.
+                   with ``apb_pslverr``, and a ``CTRL`` write before then completes with ``apb_pslverr`` and
+                   has no effect.
 APB reset          The APB domain leaves reset at most 3 ``apb_clk`` cycles after ``apb_rst_n`` rises. An access
                    whose setup phase is in the 4th cycle or later is served as usual. The master must not start
                    an access earlier. The core has the reset values of ``TIMEOUT`` and ``IRQ_ENABLE`` within
@@ -970,14 +990,18 @@ of its descriptor is taken.
        reads only host-owned pages and the core never writes those.
    * - Two credit releases in adjacent core cycles
      - Two R_RDY pulses, never merged (section 2.5).
+   * - A frame's lookup and the idle timeout of its entry
+     - The order is free. A lookup in the timeout's cycle or earlier
+       continues the sequence. A later one finds the entry closed, and the
+       frame starts a new sequence.
    * - Segment cut and a new frame of the same entry
      - A cut is made only while the entry has no frame in flight. A frame that
        arrives after the cut continues the shortened chain.
    * - Read of a core register during a core reset
      - ``apb_prdata`` 0 with ``apb_pslverr`` high (section 8.1).
    * - ``CTRL`` write during a core reset
-     - Lost, without an error.
+     - ``apb_pslverr`` high, no effect (section 8.1).
    * - Error and ``CLEAR_STATUS`` in one core cycle
      - The error bit stays set.
    * - Counted event and ``CLEAR_COUNTERS`` in one core cycle
-     - The order is free, so the counter reads 0 or 1.
+     - The order is free, so the counter reads 0 or the events of that cycle.

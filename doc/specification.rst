@@ -17,11 +17,11 @@ east. It is one flat level, named ``fcrx``, on IHP SG13G2 at the long-life
 grade. There are no hardened partitions.
 
 Both ports run at the full 4GFC word rate (106.25 MHz, 32 bits) with
-back-to-back minimum frames. The core clock is 119.5 MHz, 9/8 of the word
-rate, so the core drains both line FIFOs. The store takes one 64-bit write
-per core cycle. What is seen at the ports and registers is given in the
-Interface. This document gives the structure behind it, the rules it keeps,
-and the derivation of its main sizes.
+back-to-back minimum frames. The core clock is 119.5 MHz, just under 9/8 of
+the word rate, so the core drains both line FIFOs. The store takes one
+64-bit write per core cycle. What is seen at the ports and registers is
+given in the Interface. This document gives the structure behind it, the
+rules it keeps, and the derivation of its main sizes.
 
 The sizing parameter is ``EXCHANGES``, the number of exchange-match entries.
 It may lie between 24 and 48. It was set once, after the first synthesis, to
@@ -564,10 +564,11 @@ page.
 
 On its own port, a frame whose SEQ_CNT is not the last plus one, whose
 offset is not the expected offset, or whose offset less the start offset is
-not a multiple of 4, is discarded at its header and marks the entry in
-error. A discarded frame with End_Sequence that has a good end closes the
-sequence, and the final descriptor carries the error flag and the committed
-pages. A timed-out entry gets a final descriptor with the timeout flag.
+not a multiple of 4, is discarded at its header and, if its end is good,
+marks the entry in error. A discarded frame with End_Sequence that has a
+good end closes the sequence, and the final descriptor carries the error
+flag and the committed pages. A timed-out entry gets a final descriptor with
+the timeout flag.
 
 5.10  Resets of each domain alone
 ---------------------------------
@@ -1011,10 +1012,9 @@ Header wait of 4 cycles, cut at the long frame's W5    ``16 Tc - 3 Tl``       10
 ``Tc`` is the core period and ``Tl`` the line period. The last row is the
 header-stall fix without the cut rules of section 5.4, and is kept for
 comparison.
-The Interface states no clock tolerance. With the 100 ppm of 4GFC on
-``line_clk``, and the same taken for ``core_clk`` in the opposite direction,
-``D / Tl`` grows by less than 0.01 line cycles, which leaves every count
-above unchanged.
+With the 100 ppm that the Interface allows on ``line_clk``, and the same
+taken for ``core_clk`` in the opposite direction, ``D / Tl`` grows by less
+than 0.01 line cycles, which leaves every count above unchanged.
 
 The worst count at a commit is therefore 12 words, two below
 ``DATA_LEVEL_LIMIT``. The RTL assertion, which asks for a count below 14,
