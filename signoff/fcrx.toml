@@ -21,10 +21,10 @@ gds   = "build/gds/fcrx.gds"
 [frozen]
 start  = "build/slot/build/floorplan/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.3 and 1.4 take the slot of release 1.2: new base layers, the same ports, pins and outline"
+reason = "releases from 1.3 on take the slot of release 1.2: new base layers, the same ports, pins and outline"
 
 # ------------------------------------------------------------------------------
-#  Goals of releases 1.3 and 1.4
+#  Goals
 # ------------------------------------------------------------------------------
 
 # Eight-frame sequences of maximum frames on both ports at line rate
@@ -32,7 +32,8 @@ reason = "releases 1.3 and 1.4 take the slot of release 1.2: new base layers, th
 figure = "bench_long_sequence_line_rate_pct"
 min    = 100
 
-# Power on the workload at the typical corner, 12.8% below release 1.3
+# Power on the workload at the typical corner, 12.8% below release 1.3 (the
+# target of release 1.4)
 [[goal]]
 figure = "power_mw"
 max    = 33.0
@@ -42,3 +43,22 @@ max    = 33.0
 figure = "bench_cycles"
 min    = 8664
 max    = 8664
+
+# ------------------------------------------------------------------------------
+#  Cases on bench tops of their own
+# ------------------------------------------------------------------------------
+
+# They count for coverage and mutants but not at a release, so make signoff
+# also runs them as a check of its own (cases)
+[[extra_bench]]
+top      = "fcrx_cut_tb"
+files    = ["tb/fcrx_tb_pkg.sv", "tb/fcrx_ref.sv", "tb/fcrx_tb_sender.sv", "tb/fcrx_tb_host.sv",
+            "tb/fcrx_tb_apb.sv", "tb/fcrx_cut_tb.sv"]
+plusargs = ["+test=cut_pair", "+test=cut_starve"]
+
+[[extra_bench]]
+top      = "fcrx_count_tb"
+files    = ["tb/fcrx_tb_pkg.sv", "tb/fcrx_ref.sv", "tb/fcrx_tb_sender.sv", "tb/fcrx_tb_host.sv",
+            "tb/fcrx_tb_apb.sv", "tb/fcrx_count_tb.sv"]
+plusargs = ["+test=count_accept", "+test=count_timeout", "+test=segment_error", "+test=discard_end",
+            "+test=ctrl_reset"]
