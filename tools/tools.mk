@@ -794,331 +794,53 @@ spare-eco-bad:
 .PHONY: spare-eco spare-eco-gds spare-eco-signoff spare-eco-bad
 
 # ------------------------------------------------------------------------------
-#  Release 1.5: cut rule as an ECO on the release 1.4 layout
+#  Cases on bench tops of their own
 # ------------------------------------------------------------------------------
 
-# The RTL, bench and proofs of release 1.4 stay as they are. The change is a
-# patch applied to a copy of them, whose synthesized netlist is the reference
-# of the ECO. The ECO reads the final database, netlist, DEF and spare list
-# of release 1.4 by path and never by rule: the stage hashes hold the paths
-# of their inputs, so a rule would build the whole layout again in a build
-# folder named otherwise, and the sub-make of the views below, which moves
-# FINISH_DIR, could take the start for its own. Every step that reads the
-# start first checks that its DEF is the released one.
-CUT_DIR          := $(BUILD)/cut
-CUT_PATCH        := eco/cut_rule.patch
-CUT_EDITS        := eco/cut_rule.eco
-CUT_SRC          := $(CUT_DIR)/src
-CUT_START        := $(BUILD)/finish/6_final.odb
-CUT_START_DEF    := $(BUILD)/finish/6_final.def
-CUT_START_V      := $(BUILD)/finish/6_final.v
-CUT_SPARE_LIST   := $(BUILD)/handoff/fcrx_spares.txt
-CUT_LAYOUT       := $(CUT_DIR)/layout
-CUT_CONE         := $(CUT_DIR)/cone
-CUT_BOUNDARY     := $(CUT_DIR)/boundary
-CUT_REGISTERS    := eco/cut_rule_registers.txt
-CUT_KEPT         ?= fcrx_seq
-CUT_DRIVE        ?= u_seq
-CUT_LIBERTY      := $(GRADE_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
-CUT_CONFIG       := signoff/fcrx_cut.toml
+# Each case runs on its bench top with the classes, modules and probes of
+# bench-sim. A failed RTL assertion shows only in the simulator's status and
+# its ERROR lines, so both are checked besides the verdict.
+CASE_BENCH := tb/fcrx_tb_pkg.sv tb/fcrx_ref.sv tb/fcrx_tb_sender.sv tb/fcrx_tb_host.sv tb/fcrx_tb_apb.sv
+CASE_DIR   ?= $(BUILD)/cases
 
-# Final DEF of release 1.4 (runs 031 and 034)
-RELEASE_1_4_DEF_SHA256 ?= 05a107ab4c2aa45c5ac439955179f0343a9c1eca4c24f9386b6b54cff7859014
+# Segment cuts at set port phases, and counters, descriptor flags and CTRL
+# writes in a core reset
+CUT_CASES   ?= cut_pair cut_starve
+COUNT_CASES ?= count_accept count_timeout segment_error discard_end ctrl_reset
 
-# Lists of the copy's design.json, read when a recipe runs
-cut_design = $$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(*$(1))' $(CUT_SRC)/design.json)
-CUT_RTL    = $(call cut_design,design["files"])
-CUT_BENCH  = $(call cut_design,design["bench"]["files"])
-CUT_RUNS   = $(call cut_design,(run.replace("+test="$(comma) "") for run in design["bench"]["plusargs"]))
-comma     := ,
+# Commits whose RTL each group of cases must fail on: release 1.4, before
+# the cut rule, and the cut rule before the counter and flag fixes
+CUT_CASES_BEFORE   := 8ebf5e0
+COUNT_CASES_BEFORE := 9080e08
 
-# Views and own checks of the ECO layout are the rules of release 1.4 with
-# these folders
-CUT_VIEWS         = FINAL_DB=$(CUT_LAYOUT)/7_eco.odb FINISH_DIR=$(CUT_DIR)/finish \
-                    GDS_DIR=$(CUT_DIR)/gds HANDOFF_DIR=$(CUT_DIR)/handoff \
-                    SCAN_NETLIST=$(CUT_DIR)/finish/6_final.v SCAN_DIR=$(CUT_DIR)/scan_sim \
-                    XCHECK_RTL="$(CUT_RTL)" XCHECK_DIR=$(CUT_DIR)/xcheck \
-                    CHECK_LEF=$(CUT_DIR)/handoff/fcrx.lef
-
-.PHONY: cut-start-check cut-start-check-bad cut-src cut-synth cut-boundary cut-edits cut-spares cut-eco \
-        cut-gds cut-handoff cut-own-checks cut-bench-sim cut-probes-bad cut-signoff
-
-# ------------------------------------------------------------------------------
-#  Start of the change
-# ------------------------------------------------------------------------------
-
-# $(1) DEF that must be the final DEF of release 1.4
-define cut_start_check
-hash=$$(sha256sum $(1) 2>/dev/null | cut -d' ' -f1); \
-	  if [ "$$hash" != "$(RELEASE_1_4_DEF_SHA256)" ]; then \
-	    echo "cut-start-check: $(1) is not the final DEF of release 1.4 (sha256 $${hash:-missing})"; exit 1; \
-	  fi; echo "cut-start-check: $(1) is the final DEF of release 1.4"
-endef
-
-cut-start-check:
-	@$(call cut_start_check,$(CUT_START_DEF))
-
-# A copy of the start with one component moved by one unit must be refused
-cut-start-check-bad:
-	@mkdir -p $(CUT_DIR)/bad
-	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && /PLACED \( [0-9]+ [0-9]+ \)/ \
-	  { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
-	    sub(/PLACED \( [0-9]+/, "PLACED ( " x + 1); done = 1 } { print }' \
-	  $(CUT_START_DEF) > $(CUT_DIR)/bad/moved_component.def
-	@test $$(diff $(CUT_START_DEF) $(CUT_DIR)/bad/moved_component.def | grep -c '^>') -eq 1 \
-	  || { echo "cut-start-check-bad: not exactly one line changed"; exit 1; }
-	@diff $(CUT_START_DEF) $(CUT_DIR)/bad/moved_component.def | grep '^[<>]'
-	@if ( $(call cut_start_check,$(CUT_DIR)/bad/moved_component.def) ); then \
-	  echo "cut-start-check-bad: the moved component was not refused"; exit 1; \
-	else echo "cut-start-check refused the moved component, as it must"; fi
-
-# ------------------------------------------------------------------------------
-#  Patched copy and its synthesis
-# ------------------------------------------------------------------------------
-
-# The copy holds design.json, rtl/, tb/, formal/ and every other file that
-# the patch touches, and its design.json names the copy's files
-CUT_TOUCHED = $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(CUT_PATCH) | sort -u | while read name; do \
-                test -f "$$name" && echo "$$name"; done)
-
-cut-src: $(CUT_SRC)/design.json
-
-$(CUT_DIR)/src_inputs.sha256: FORCE
-	$(call input_hash,$(CUT_PATCH) design.json $$(find rtl tb formal -type f | sort) $(CUT_TOUCHED),patch --version | head -1)
-
-$(CUT_SRC)/design.json: $(CUT_DIR)/src_inputs.sha256
-	rm -rf $(CUT_SRC)
-	mkdir -p $(CUT_SRC)
-	cp -r --parents design.json rtl tb formal $(CUT_TOUCHED) $(CUT_SRC)
-	patch -s -p1 -d $(CUT_SRC) < $(CUT_PATCH)
-	$(PYTHON) -c 'import json, os, sys; path, prefix = sys.argv[1:]; design = json.load(open(path)); \
-	  moved = lambda name: prefix + name if os.path.exists(prefix + name) else name; \
-	  design["files"] = [moved(name) for name in design["files"]]; \
-	  design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]; \
-	  design["model"] = moved(design["model"]); \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(CUT_SRC)/
-	@echo "cut-src: $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(CUT_PATCH) | paste -sd' ') patched in $(CUT_SRC)"
-
-# Synthesis of the copy with the script of release 1.4
-cut-synth: $(CUT_DIR)/synth/fcrx.v
-
-$(CUT_DIR)/synth/inputs.sha256: $(CUT_SRC)/design.json $(GRADE_DIR)/done FORCE
-	$(call input_hash,tools/synth.tcl $(CUT_RTL) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version)
-
-$(CUT_DIR)/synth/fcrx.v: $(CUT_DIR)/synth/inputs.sha256
-	rm -rf $(CUT_DIR)/synth/stages
-	$(GATESYN) tools/synth.tcl $(CUT_DIR)/synth $(GRADE_DIR) $(CUT_RTL) > $(CUT_DIR)/synth/synth.log 2>&1 \
-	  || { tail -20 $(CUT_DIR)/synth/synth.log; exit 1; }
-	$(PYTHON) scripts/count_cells.py $@ > $(CUT_DIR)/synth/cell_count.txt
-
-# ------------------------------------------------------------------------------
-#  Edit list
-# ------------------------------------------------------------------------------
-
-# For the mapping alone, both RTLs are synthesized again with the sequence
-# unit kept as a module, so that each of its outputs has a net of its own.
-# An output whose function changed is then driven anew at its source: the
-# loads of the layout nets that hold its old value move to the new value,
-# one at a time where that puts more register inputs right than it breaks.
-cut-boundary: $(CUT_BOUNDARY)/release_1_4/fcrx.v $(CUT_BOUNDARY)/patched/fcrx.v
-
-$(CUT_BOUNDARY)/release_1_4/inputs.sha256: $(GRADE_DIR)/done FORCE
-	$(call input_hash,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version; echo $(CUT_KEPT))
-
-$(CUT_BOUNDARY)/patched/inputs.sha256: $(CUT_SRC)/design.json $(GRADE_DIR)/done FORCE
-	$(call input_hash,tools/synth.tcl $(CUT_RTL) $(SDC_FILES) $(GRADE_DIR)/*slow*.lib,$(GATESYN) --version; echo $(CUT_KEPT))
-
-$(CUT_BOUNDARY)/release_1_4/fcrx.v: $(CUT_BOUNDARY)/release_1_4/inputs.sha256
-	rm -rf $(@D)/stages
-	SYNTH_KEEP_MODULES="$(CUT_KEPT)" $(GATESYN) tools/synth.tcl $(@D) $(GRADE_DIR) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-
-$(CUT_BOUNDARY)/patched/fcrx.v: $(CUT_BOUNDARY)/patched/inputs.sha256
-	rm -rf $(@D)/stages
-	SYNTH_KEEP_MODULES="$(CUT_KEPT)" $(GATESYN) tools/synth.tcl $(@D) $(GRADE_DIR) $(CUT_RTL) > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-
-# The new logic as added cells: the moved loads, and the fan-in of every
-# register input that still differs, back to nets that the layout has. The
-# three state bits of the rule take the flip-flops of eco/cut_rule_registers.txt,
-# and the rest of cut_spacing stays in the layout with no load of the rule.
-# Every sink that the change reaches is proved; the counterexamples join the
-# random states and the mapping runs again, at most CUT_TRIES times, and a
-# sink still told apart at the last run takes logic of its own. The hash
-# seed is fixed, so that the list comes out the same each time.
-CUT_TRIES ?= 6
-
-$(CUT_CONE)/cells.eco: $(CUT_BOUNDARY)/release_1_4/fcrx.v $(CUT_BOUNDARY)/patched/fcrx.v $(CUT_REGISTERS) \
-                       scripts/eco_cone.py | cut-start-check
-	@mkdir -p $(@D)
-	rm -f $(@D)/states.json
-	PYTHONHASHSEED=0 $(PYTHON) scripts/eco_cone.py --old $(CUT_START_V) --def $(CUT_START_DEF) --prefix eco_cut \
-	  --new $(CUT_BOUNDARY)/patched/fcrx.v --reference $(CUT_BOUNDARY)/release_1_4/fcrx.v \
-	  --drive $(CUT_DRIVE) --rename $(CUT_REGISTERS) --states $(@D)/states.json --tries $(CUT_TRIES) \
-	  --liberty $(CUT_LIBERTY) --module $(@D)/eco_logic.v --expressions $(@D)/eco_logic_expressions.v \
-	  --cell-edits $@ --report $(@D)/cone.json > $(@D)/cone.log 2>&1 || { cut -c1-300 $(@D)/cone.log; exit 1; }
-	@cut -c1-300 $(@D)/cone.log
-
-# The committed edit list must equal the one made here from the released
-# layout and the patched RTL
-cut-edits: $(CUT_CONE)/cells.eco
-	@if diff -q <(grep -v '^#' $(CUT_EDITS)) <(grep -v '^#' $<) > /dev/null 2>&1; then \
-	  echo "$(CUT_EDITS) equals the list made from the layout"; \
-	else echo "$(CUT_EDITS) differs from $<"; exit 1; fi
-
-# Metal-only form (run 038): the same logic mapped onto the cell types of
-# the spare clusters and given the nearest free spares around the sequence
-# unit. It stops where the free spares cannot hold the logic.
-CUT_SPARE_CELLS = $$(awk '!/^\#/ && $$2 !~ /tie|dfrbp/ {print $$2}' $(CUT_SPARE_LIST) | sort -u)
-CUT_UNIT        ?= u_seq
-CUT_RADIUS_UM   ?= 300
-
-cut-spares: $(CUT_CONE)/spares.eco
-
-$(CUT_CONE)/spares.eco: $(CUT_CONE)/cells.eco scripts/eco_spares.py | cut-start-check
-	@test -f $(CUT_SPARE_LIST) || { echo "no spare list $(CUT_SPARE_LIST)"; exit 1; }
-	keep=" $$(echo $(CUT_SPARE_CELLS)) "; \
-	  unused=$$(sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\)"\{0,1\} *).*/\1/p' $(CUT_LIBERTY) \
-	    | while read cell; do case "$$keep" in *" $$cell "*) ;; *) echo "--dont-use $$cell";; esac; done); \
-	  $(GATESYN) --top eco_logic --lib $(CUT_LIBERTY) $$unused -o $(@D)/eco_logic_spares.v \
-	    $(@D)/eco_logic_expressions.v > $(@D)/spares_synth.log 2>&1 || { tail -5 $(@D)/spares_synth.log; exit 1; }
-	$(PYTHON) scripts/eco_spares.py --mapped $(@D)/eco_logic_spares.v --cone $(@D)/cone.json --prefix eco_cut \
-	  --layout $(CUT_START_V) --def $(CUT_START_DEF) --spares $(CUT_SPARE_LIST) \
-	  --unit $(CUT_UNIT) --radius $(CUT_RADIUS_UM) \
-	  --liberty $(CUT_LIBERTY) --edits $@ --report $(@D)/spares.json > $(@D)/spares.log 2>&1 \
-	  || { cat $(@D)/spares.log; exit 1; }
-	@cat $(@D)/spares.log
-
-# ------------------------------------------------------------------------------
-#  ECO stage with added cells, and its timing
-# ------------------------------------------------------------------------------
-
-cut-eco: $(CUT_LAYOUT)/7_eco.odb
-
-$(CUT_LAYOUT)/inputs.sha256: FORCE | cut-start-check
-	@test -f $(CUT_START) || { echo "no start database $(CUT_START)"; exit 1; }
-	$(call input_hash,$(CUT_START) $(CUT_EDITS) $(FLOW_COMMON) flow/cell_eco.tcl flow/eco_timing.tcl \
-	  flow/report.tcl flow/clock_nets.tcl,$(LAYPNR) --version)
-
-# Every cell of the start stays locked in its place, with the clock tree.
-# Wiring faults are compared with the start's as in spare-eco. Flow timing
-# of the moved loads follows: setup at the slow aged corner, hold at the
-# fast one, and the transition, load and fanout limits.
-$(CUT_LAYOUT)/7_eco.odb: $(CUT_LAYOUT)/inputs.sha256
-	$(PNR_ENV) FLOW_DB=$(CUT_START) FLOW_OUTPUT=$(CUT_LAYOUT) ECO_EDITS=$(CUT_EDITS) \
-	  FLOW_ROUTE_OPTIONS="$(SPARE_ROUTE_OPTIONS)" \
-	  $(LAYPNR) -exit flow/cell_eco.tcl > $(CUT_LAYOUT)/cell_eco.log 2>&1 \
-	  || { grep -h '^cell_eco:' $(CUT_LAYOUT)/cell_eco.log | cut -c1-300; \
-	       tail -5 $(CUT_LAYOUT)/cell_eco.log; exit 1; }
-	@grep -h '^cell_eco:' $(CUT_LAYOUT)/cell_eco.log | grep -v '^cell_eco:   ' | cut -c1-300
-	@grep -h 'DRT-0199' $(CUT_LAYOUT)/cell_eco.log | tail -1
-	@for db in start:$(CUT_START) eco:$@; do \
-	  printf 'read_db %s\nputs "check_wiring: [check_wiring -verbose] faults"\n' $${db#*:} > $(CUT_LAYOUT)/check_wiring_$${db%%:*}.tcl; \
-	  $(LAYPNR) -exit $(CUT_LAYOUT)/check_wiring_$${db%%:*}.tcl > $(CUT_LAYOUT)/check_wiring_$${db%%:*}.log 2>&1 \
-	    && grep -q '^check_wiring: [0-9]* faults' $(CUT_LAYOUT)/check_wiring_$${db%%:*}.log \
-	    || { tail -5 $(CUT_LAYOUT)/check_wiring_$${db%%:*}.log; echo "check_wiring did not run on $${db#*:}"; rm -f $@; exit 1; }; \
-	done
-	@grep -vE '^(\[|generated-by|read |check_wiring: )' $(CUT_LAYOUT)/check_wiring_start.log | sort > $(CUT_LAYOUT)/wiring_start.txt
-	@grep -vE '^(\[|generated-by|read |check_wiring: )' $(CUT_LAYOUT)/check_wiring_eco.log | sort > $(CUT_LAYOUT)/wiring_eco.txt
-	@comm -13 $(CUT_LAYOUT)/wiring_start.txt $(CUT_LAYOUT)/wiring_eco.txt > $(CUT_LAYOUT)/wiring_new.txt
-	@echo "check_wiring: $$(wc -l < $(CUT_LAYOUT)/wiring_new.txt) faults that the start does not have"
-	@test ! -s $(CUT_LAYOUT)/wiring_new.txt || { cat $(CUT_LAYOUT)/wiring_new.txt; rm -f $@; exit 1; }
-	$(PNR_ENV) FLOW_DB=$@ FLOW_SPEF=$(CUT_LAYOUT)/7_eco.spef FLOW_OUTPUT=$(CUT_LAYOUT) ECO_EDITS=$(CUT_EDITS) \
-	  $(LAYPNR) -exit flow/eco_timing.tcl > $(CUT_LAYOUT)/timing.log 2>&1; status=$$?; \
-	  grep -h '^eco_timing:' $(CUT_LAYOUT)/timing.log | grep -v '(slow), hold slack'; \
-	  grep -h '(slow), hold slack' $(CUT_LAYOUT)/timing.log | sort -k5 -g | head -5; \
-	  if [ $$status -ne 0 ]; then tail -3 $(CUT_LAYOUT)/timing.log; echo "cut-eco: flow timing of the change failed"; exit 1; fi
-
-$(CUT_LAYOUT)/7_eco.def $(CUT_LAYOUT)/7_eco.v $(CUT_LAYOUT)/7_eco.spef: $(CUT_LAYOUT)/7_eco.odb
-
-# The added cells and their routing bring more vias than a metal-only change
-# (1.3% more in run 039), so the window is wider above the start's count
-cut-gds: $(CUT_LAYOUT)/fcrx.gds
-
-$(CUT_LAYOUT)/fcrx.gds: $(CUT_LAYOUT)/7_eco.odb flow/stream.py | cut-start-check
-	$(PYTHON) flow/stream.py $(CUT_LAYOUT)/7_eco.def $@ > $(CUT_LAYOUT)/stream.log 2>&1 \
-	  || { tail -5 $(CUT_LAYOUT)/stream.log; exit 1; }
-	@tail -1 $(CUT_LAYOUT)/stream.log
-	@eco=$$($(call gds_vias,$@)); start=$$($(call gds_vias,$(BUILD)/gds/fcrx.gds)); \
-	  echo "cut-gds: $$eco router vias, $$start in $(BUILD)/gds/fcrx.gds"; \
-	  awk -v eco="$$eco" -v start="$$start" 'BEGIN { exit !(eco > 0 && eco > 0.99 * start && eco < 1.03 * start) }' \
-	  || { echo "cut-gds: via count off the start's"; rm -f $@; exit 1; }
-
-# The ECO layout drawn as that of release 1.4, with the added cells marked
-CUT_PICTURE_PNG := doc/fcrx_layout_1_5.png
-
-cut-picture: $(CUT_PICTURE_PNG)
-
-$(CUT_PICTURE_PNG): $(CUT_LAYOUT)/7_eco.odb flow/picture.tcl flow/picture.py
-	PICTURE_DEF=$(CUT_LAYOUT)/7_eco.def PICTURE_SHAPES=$(CUT_LAYOUT)/picture_shapes.txt PICTURE_ADDED='eco_cut_*' \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(CUT_LAYOUT)/picture.log 2>&1 \
-	  || { tail -5 $(CUT_LAYOUT)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py $(CUT_LAYOUT)/picture_shapes.txt \
-	  $(CUT_LAYOUT)/7_eco.def $@ >> $(CUT_LAYOUT)/picture.log 2>&1 \
-	  || { tail -5 $(CUT_LAYOUT)/picture.log; exit 1; }
-	@grep '^picture:' $(CUT_LAYOUT)/picture.log
-
-.PHONY: cut-picture
-
-# ------------------------------------------------------------------------------
-#  Views, own checks and bench of the change
-# ------------------------------------------------------------------------------
-
-cut-handoff: $(CUT_LAYOUT)/7_eco.odb | cut-start-check
-	$(MAKE) --no-print-directory handoff $(CUT_VIEWS)
-
-# The scan shift runs on the ECO netlist with the chains of release 1.4, and
-# the bench on the patched RTL in place of the released one
-cut-own-checks: cut-handoff
-	$(MAKE) --no-print-directory own-checks $(CUT_VIEWS) \
-	  OWN_CHECKS="$(filter-out bench-sim,$(OWN_CHECKS)) cut-bench-sim cut-masks"
-
-# The locked bench with its probes on the patched RTL
-cut-bench-sim: $(CUT_SRC)/design.json
-	$(MAKE) --no-print-directory bench-sim RTL_FILES="$(CUT_RTL)" BENCH_FILES="$(CUT_BENCH)" \
-	  BENCH_PROBES=$(CUT_SRC)/$(BENCH_PROBES) BENCH_RUNS="$(CUT_RUNS)" BENCH_DIR=$(CUT_DIR)/bench_sim
-
-cut-probes-bad: $(CUT_SRC)/design.json
-	$(MAKE) --no-print-directory bench-probes-bad RTL_FILES="$(CUT_RTL)" BENCH_FILES="$(CUT_BENCH)" \
-	  BENCH_PROBES=$(CUT_SRC)/$(BENCH_PROBES) BENCH_DIR=$(CUT_DIR)/bench_sim
-
-cut-signoff: $(CUT_LAYOUT)/fcrx.gds | cut-start-check
-	$(SIGNOFF) run $(CUT_CONFIG) --only frozen,equiv,rtl -j 4 --out $(BUILD)/signoff/cut_check
-
-# ------------------------------------------------------------------------------
-#  Cut cases: frame-end pairs and starvation, on a bench top of their own
-# ------------------------------------------------------------------------------
-
-# The cases run on the extra bench top that the patch adds, with the classes,
-# modules and probes of bench-sim. A failed RTL assertion shows only in the
-# simulator's status and its ERROR lines, so both are checked besides the
-# verdict. On the RTL of release 1.4 both cases must fail.
-CUT_CASE_TB    ?= $(CUT_SRC)/tb
-CUT_CASE_RTL   ?= $(CUT_RTL)
-CUT_CASE_FILES  = $(addprefix $(CUT_CASE_TB)/,fcrx_tb_pkg.sv fcrx_ref.sv fcrx_tb_sender.sv fcrx_tb_host.sv \
-                    fcrx_tb_apb.sv fcrx_cut_tb.sv fcrx_tb_probe.sv)
-CUT_CASE_RUNS  ?= cut_pair cut_starve
-CUT_CASE_DIR   ?= $(CUT_DIR)/bench_cut
-
-# $(1) RTL files, $(2) log folder; prints a line a case and sets status
-define cut_case_runs
-mkdir -p $(2); status=0; for run in $(CUT_CASE_RUNS); do \
-	  timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_FLAGS) $(KIT_MODELS) $(1) $(CUT_CASE_FILES) \
-	    --top fcrx_cut_tb +test=$$run $(CUT_CASE_FLAGS) > $(2)/$$run.log 2>&1; result=$$?; \
-	  if [ $$result -eq 0 ] && [ "$$(tail -1 $(2)/$$run.log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $(2)/$$run.log; \
-	  then verdict=pass; else verdict=fail; status=1; fi; \
-	  echo "$$run: $$verdict, $$(grep -hE '^(BENCH (PASS|FAIL)|FIGURE (cut_[a-z_]+|line_fifo_level_max|header_stall_max_cycles))' \
-	    $(2)/$$run.log | tr '\n' ' ')$$(grep -c '^ERROR' $(2)/$$run.log) error lines"; \
-	  verdicts="$$verdicts $$verdict"; \
+# $(1) bench top, $(2) runs, $(3) RTL files, $(4) log folder; prints a line
+# a case and adds "run:verdict" to verdicts
+define case_runs
+mkdir -p $(4); for run in $(2); do \
+	  timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_FLAGS) $(KIT_MODELS) $(3) $(CASE_BENCH) tb/$(1).sv $(BENCH_PROBES) \
+	    --top $(1) +test=$$run > $(4)/$$run.log 2>&1; result=$$?; \
+	  if [ $$result -eq 0 ] && [ "$$(tail -1 $(4)/$$run.log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $(4)/$$run.log; \
+	  then verdict=pass; else verdict=fail; fi; \
+	  echo "$$run: $$verdict, $$(grep -hE '^(BENCH (PASS|FAIL)|FIGURE [a-z_0-9]+ )' $(4)/$$run.log | tr '\n' ' ')$$(grep -c '^ERROR' $(4)/$$run.log) error lines"; \
+	  verdicts="$$verdicts $$run:$$verdict"; \
 	done
 endef
 
-cut-cases: $(CUT_SRC)/design.json
-	@$(call cut_case_runs,$(CUT_CASE_RTL),$(CUT_CASE_DIR)); exit $$status
+cases:
+	@verdicts=""; \
+	$(call case_runs,fcrx_cut_tb,$(CUT_CASES),$(RTL_FILES),$(CASE_DIR)); \
+	$(call case_runs,fcrx_count_tb,$(COUNT_CASES),$(RTL_FILES),$(CASE_DIR)); \
+	case "$$verdicts" in *:fail*) exit 1 ;; esac
 
-cut-cases-old: $(CUT_SRC)/design.json
-	@$(call cut_case_runs,$(RTL_FILES),$(CUT_CASE_DIR)/release_1_4); \
-	  if [ "$$verdicts" = " fail fail" ]; then echo "both cases fail on the RTL of release 1.4, as they must"; \
-	  else echo "cut cases on the RTL of release 1.4:$$verdicts"; exit 1; fi
+# Every case must fail on the RTL of the commit before its fix
+cases-before:
+	@rm -rf $(CASE_DIR)/before && mkdir -p $(CASE_DIR)/before/cut $(CASE_DIR)/before/count
+	@git archive $(CUT_CASES_BEFORE) rtl | tar -x -C $(CASE_DIR)/before/cut
+	@git archive $(COUNT_CASES_BEFORE) rtl | tar -x -C $(CASE_DIR)/before/count
+	@verdicts=""; \
+	$(call case_runs,fcrx_cut_tb,$(CUT_CASES),$(addprefix $(CASE_DIR)/before/cut/,$(RTL_FILES)),$(CASE_DIR)/before/cut); \
+	$(call case_runs,fcrx_count_tb,$(COUNT_CASES),$(addprefix $(CASE_DIR)/before/count/,$(RTL_FILES)),$(CASE_DIR)/before/count); \
+	if echo "$$verdicts" | grep -q ':pass'; then echo "cases-before: a case passed on the RTL before its fix:$$verdicts"; exit 1; \
+	else echo "every case fails on the RTL before its fix, as it must"; fi
 
-.PHONY: cut-cases cut-cases-old
+.PHONY: cases cases-before
