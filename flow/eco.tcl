@@ -138,7 +138,21 @@ foreach name {clock_north_macros clock_south_macros} {
 # the margins, and a fifth of each slew and load limit is kept for it.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
+
+# The write paths into the macros came out of routing and sign-off's
+# extraction up to 0.06 ns below this estimate at the fast corner (run 041),
+# so for this repair alone the macro clock pins take 0.05 ns more hold
+# uncertainty than the constraints' 0.05 ns, rather than a margin that
+# buffers every path of the block.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clocks {*}[get_pins [$inst getName]/*_CLK]
+  }
+}
+set_clock_uncertainty -hold 0.10 $macro_clocks
 repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $macro_clocks
 
 # Hold repair slows drivers down by resizing them, which can take a long net
 # over the slew limit, so the limits are repaired once more
