@@ -385,3 +385,12 @@ marks a figure that the stage does not give.
      - \-
      - 0
      - SIGNOFF PASS for fcrx (30) and fcrx_cut (30), every own check passing; --release on fcrx_cut: SIGNOFF PASS (31); the edit list and ECO DEF the same as run 039
+   * - 041
+     - 62112e5
+     - release 1.6: port fixes with the cut rule in rtl/, laid out from synthesis in the slot of 1.2; make signoff in the working tree
+     - +0.414
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks); every case fails on the RTL before its fix; ECO hold repair with 0.10 ns on the macro clock pins (327 buffers, hold +0.006 to +0.057 ns); 28.76 mW; 50,320 cells, 57.5%

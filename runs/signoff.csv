@@ -10,19 +10,19 @@ fcrx,bench_long_sequence_16_line_rate_pct,100
 fcrx,bench_long_sequence_6_line_rate_pct,100
 fcrx,bench_long_sequence_8_line_rate_pct,100
 fcrx,bench_long_sequence_line_rate_pct,100
-fcrx,cell_area_um2,1.01715e+06
+fcrx,cell_area_um2,1.02545e+06
 fcrx,core_area_um2,4.01551e+06
 fcrx,die_area_um2,4.09842e+06
 fcrx,excepted_endpoints,812
 fcrx,exceptions,32
-fcrx,hold_slack_ns,0.035124
+fcrx,hold_slack_ns,0.056649
 fcrx,max_delays_ns,77.779
 fcrx,period_ns,8.368
-fcrx,power_mw,28.8875
-fcrx,setup_slack_ns,0.392435
-fcrx,synth_cells,33063
-fcrx,timed_endpoints,39465
-fcrx,wire_length_um,3.40053e+06
+fcrx,power_mw,28.7623
+fcrx,setup_slack_ns,0.413789
+fcrx,synth_cells,33182
+fcrx,timed_endpoints,39473
+fcrx,wire_length_um,3.47681e+06
 fcrx_cut,bench_cycles,8664
 fcrx_cut,bench_dr20_cutoffs,0
 fcrx_cut,bench_dr22_cutoffs,0
