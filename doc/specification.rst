@@ -1398,27 +1398,27 @@ Spares count in the utilization, and the layout picture draws them.
 13.5  Spares of the layout
 --------------------------
 
-The layouts of releases 1.3 and 1.4 hold the spares given in the following
-table (spare check of the final layout, runs 027 and 034).
+The layouts of releases 1.3, 1.4 and 1.6 hold the spares given in the
+following table (spare check of the final layout, runs 027, 034 and 041).
 
-==========================================  ==============================  ==============================
-Item                                        Release 1.3                     Release 1.4
-==========================================  ==============================  ==============================
-Clusters                                    42 (27 on the grid, 4 at the    42 (27 on the grid, 4 at the
-                                            units, 11 for far registers)    units, 11 for far registers)
-Spare cells                                 714, 2.27% of 31,506 logic      714, 2.26% of 31,613 logic
-                                            cells                           cells
-Tie cells                                   252, at most 8 inputs each      252, at most 8 inputs each
-Largest register distance to a cluster      295.8 um over 9,042 registers   310.3 um over 9,042 registers
-                                            (bound 320 um)                  (bound 320 um)
-==========================================  ==============================  ==============================
+==========================================  ==============================  ==============================  ==============================
+Item                                        Release 1.3                     Release 1.4                     Release 1.6
+==========================================  ==============================  ==============================  ==============================
+Clusters                                    42 (27 on the grid, 4 at the    42 (27 on the grid, 4 at the    44 (27 on the grid, 4 at the
+                                            units, 11 for far registers)    units, 11 for far registers)    units, 13 for far registers)
+Spare cells                                 714, 2.27% of 31,506 logic      714, 2.26% of 31,613 logic      748, 2.36% of 31,667 logic
+                                            cells                           cells                           cells
+Tie cells                                   252, at most 8 inputs each      252, at most 8 inputs each      264, at most 8 inputs each
+Largest register distance to a cluster      295.8 um over 9,042 registers   310.3 um over 9,042 registers   312.7 um over 9,044 registers
+                                            (bound 320 um)                  (bound 320 um)                  (bound 320 um)
+==========================================  ==============================  ==============================  ==============================
 
 The layouts of releases 1.1 and 1.2 held 39 clusters of the earlier mix,
 702 spares in all, with a largest register distance of 315.1 um (run 011),
 since the ECO of release 1.2 used none (section 14.3). The clusters near
 each unit, and the largest change that metal alone can take there, are
-given in the Integration notes, sections 13 (release 1.3) and 14 (release
-1.4).
+given in the Integration notes, sections 13 (release 1.3), 14 (release
+1.4) and 16 (release 1.6).
 
 ``make handoff`` writes the list of every spare and tie cell with its cell,
 cluster and place (``fcrx_spares.txt``), and the spare check of ``make
@@ -2148,6 +2148,11 @@ no longer cancelled by a lookup request (run 036).
 17.4  Layout
 ------------
 
+This section gives the layout of release 1.5. Release 1.6 takes the rule
+into ``rtl/`` and lays the block out again from synthesis (section 18), so
+the make targets named here run at commit 8ebf5e0, where the tree still
+builds release 1.4.
+
 The ECO starts from the final database of release 1.4 as make builds it,
 and every step that reads it stops unless its final DEF has the sha256 of
 the release (``05a107ab...``, ``make cut-start-check``).
@@ -2197,4 +2202,95 @@ fill cells of release 1.4, taken 0.1 um taller at both ends for the rail
 contacts that a cell shares with the next row; every other cell of release
 1.4 keeps its shapes on every layer. ``make cut-masks-bad`` shows the
 comparison refusing an Activ rectangle where no cell stands.
+
+
+18  Release 1.6: counters, flags and core-reset writes
+======================================================
+
+18.1  Change
+------------
+
+Release 1.6 is the function of release 1.5 with five rules of the Interface
+kept at the ports where the RTL of release 1.5 broke them. The cut rule of
+section 17 is now part of ``rtl/``, and the block is implemented again from
+synthesis in new base layers for the slot of release 1.2, as releases 1.3
+and 1.4 were, so the outline, pins, pin order and macro places stay. The
+changes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Rule (Interface)
+     - Release 1.5
+     - Release 1.6
+   * - ``SEQUENCES`` and ``SEGMENTS`` count when the last word of a
+       descriptor is taken (8.2, 8.3)
+     - Counted when the sequence unit passed the request to the host
+       sender's queue, so a stalled host saw them early.
+     - Counted from the host sender in the cycle after the last word is
+       taken: the entry-free pulse of a final and a ``segment_done`` pulse
+       of a segment.
+   * - ``TIMEOUTS`` counts when the entry is closed (3.6, 8.3)
+     - Counted when the timed-out final was requested, so never in HOLD
+       and late behind a busy descriptor path.
+     - The exchange table gives the number of entries that its idle
+       timeout closes in each cycle (``ev_timeout``, 6 bits), and the
+       counter adds it, since entries that went idle in one tick period
+       close at the same tick.
+   * - Sequence error flag only in final descriptors (4.2)
+     - The entry's error flag in every descriptor.
+     - Masked in segments, as the timeout flag was.
+   * - A frame discarded at its header counts only in ``x_DISCARD``,
+       whatever its end (2.4, 8.3)
+     - The end decided the count, so a discarded frame that ended badly
+       or was cut by a line reset counted in ``x_ROLLBACK``.
+     - A flag of each port, loaded at the lookup (sequence error or full
+       table) and cleared by a runt, decides ``x_DISCARD``. Runts stay in
+       ``x_ROLLBACK``.
+   * - No port accepts a transfer while the logic behind it is in reset
+       (8.1, 9.5)
+     - A ``CTRL`` write while the APB side saw the core in reset
+       completed with OKAY and was dropped.
+     - It completes with ``apb_pslverr`` from its setup phase, as a core
+       register read does, and a write answered with ``apb_pslverr`` never
+       acts, even if the core leaves reset during its access phase.
+
+The reason given for the crossing of the out-of-reset flags (section 6.2)
+is corrected in the sign-off configuration: each is a plain flop that the
+other domains read only through a two-flop synchronizer.
+
+18.2  Verification
+------------------
+
+The locked testbench runs unchanged, its ``apb`` run checking the error
+answer of a ``CTRL`` write in a core reset. An extra bench top
+(``fcrx_count_tb``) has one case for each row of the table above:
+``count_accept``, ``count_timeout`` (with two or more entries closing at
+one tick), ``segment_error``, ``discard_end`` (bad ends of header
+discards, a full table and a line reset, with a runt as control) and
+``ctrl_reset`` (with writes at each of the first ``apb_clk`` edges after
+the core reset). ``make cases`` runs them with the cut cases of section
+17.3, and ``make cases-before`` runs each group on the RTL of the commit
+before its fix, where every case must fail. Both bench tops are extra
+benches of the sign-off configuration, for coverage and mutants. The
+header-stall proof and its bad inputs run on the sequence unit of this
+tree.
+
+The locked reference model still counts a header discard with a bad end
+in ``x_ROLLBACK``. No run of the locked bench makes such a frame, and
+``discard_end`` checks its counts against figures of its own.
+
+18.3  Layout
+------------
+
+The flow is that of release 1.4 with one change. The write paths into the
+macros came out of routing and sign-off's extraction up to 0.06 ns below
+the ECO stage's hold estimate at the fast corner, which left 6 ps of hold
+on one write data bit in sign-off (run 041). The ECO stage therefore
+repairs hold with 0.10 ns of hold uncertainty on the macro clock pins,
+0.05 ns more than the constraints give, and the constraints' value
+everywhere else. The new logic with the least slack is the count of
+entries closed at a tick, which sums 42 bits behind the lookup's hit
+vector. Its figures are given in run 041 and in the README.
 
