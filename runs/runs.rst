@@ -394,3 +394,12 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - SIGNOFF PASS (30 checks); every case fails on the RTL before its fix; ECO hold repair with 0.10 ns on the macro clock pins (327 buffers, hold +0.006 to +0.057 ns); 28.76 mW; 50,320 cells, 57.5%
+   * - 042
+     - c2a2a9f
+     - release 1.6: make signoff on a clean clone, then --release; make drc-extra on the GDS of run 041
+     - +0.414
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - SIGNOFF PASS (30), every own check passing; --release SIGNOFF PASS (31, record compared); final DEF the same as run 041; extra DRC 0 markers in 35 tiles, latch-up included

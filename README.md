@@ -22,9 +22,10 @@ whatever its end, and a CTRL write while the core is in reset completes
 with PSLVERR and has no effect (Specification, section 18). The cut rule of
 release 1.5 is now part of `rtl/`, and the block is laid out again from
 synthesis for the slot of release 1.2, with the same outline, pins and
-macro places and new base layers. `make signoff` in the working tree gave
-SIGNOFF PASS with every own check passing (run 041); the release run on a
-clean clone is run 042 (see Releases).
+macro places and new base layers. Release 1.6 is commit c2a2a9f: `make
+signoff` on a clean clone gave SIGNOFF PASS with every own check passing,
+and `--release` gave SIGNOFF PASS with the record compared (run 042, see
+Releases).
 
 Release 1.5 (commit a90d18d) changed when a segment is cut, as an
 all-layer ECO of the release 1.4 layout. Its patch, proved edit list,
@@ -75,14 +76,14 @@ repeats). A figure from another run names it. Runs are described in
 | Static IR drop | 2% per rail | 0.089% (VDD), 0.076% (VSS) | 0.094% (VDD), 0.095% (VSS) |
 | Clock trunks on Metal4/Metal5 at double width | every segment | 9,452 segments in 983 nets, met (pin access aside) | 9,193 segments in 963 nets, met (pin access aside) |
 | DRC (main rules), LVS, antenna | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| DRC, the kit's extra rules | clean | left out by the sign-off command at this size; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 033) | left out by the sign-off command; `make drc-extra`: see run 042 |
+| DRC, the kit's extra rules | clean | left out by the sign-off command at this size; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 033) | left out by the sign-off command; `make drc-extra` on 35 tiles: 0 markers, latch-up included (run 042) |
 | Header stall for the context SRAM | 1 core cycle, proven | 1, proof unchanged and passing | 1 measured, bound of 1 proven on this unit |
 | Line FIFO, worst write-side count at a commit | at least 1 word of margin below 14 | 12 by analysis; 0 front-end cut-offs in every run | 12 over two frames, 13 over three by analysis (DR35); 8 at most in the bench, 0 cut-offs |
 | Line rate, workload and long sequences | 100% | 100% in the bench; 98% to 100% in the cycle model (DR29) | 100% in the bench and in the cut cases at 37 phases; 100% at every phase in the cycle model (run 035) |
 | Coverage | 90% lines and branches | 99.9% lines, 98.0% branches | 99.9% lines, 98.1% branches |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20, testbench locked | 28 of 30, 20 of 20, testbench locked |
 | Own checks (scan shift, four-state, floorplan and abstract, clock, trunks, spares, bench with probes, proof, cases) | pass | pass | pass |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` 31 | SIGNOFF PASS (30 checks, lock with the testbench compared, frozen slot); `--release`: see run 042 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` 31 | SIGNOFF PASS (30 checks, lock with the testbench compared, frozen slot); SIGNOFF PASS with `--release` (31 checks, record compared, run 042) |
 
 ## Power
 
@@ -116,11 +117,12 @@ per-instance power of each run), in mW:
 
 ## Status
 
-Release 1.6 is built by this tree: `rtl/` holds the cut rule of release
-1.5 and the five port fixes, and `make signoff` lays the block out from
-synthesis in the slot of release 1.2 and signs it off. The figures of this
-README come from run 041 (1.6, the working tree of commit 62112e5) and run
-034 (1.4), as each table says; the commits after 62112e5 change only
+Release 1.6 is commit c2a2a9f, signed off in run 042. `rtl/` holds the
+cut rule of release 1.5 and the five port fixes, and `make signoff` lays
+the block out from synthesis in the slot of release 1.2 and signs it off.
+The figures of this README come from run 041 (1.6, the working tree of
+commit 62112e5, whose final DEF the release run of c2a2a9f repeated) and
+run 034 (1.4), as each table says; the commits after 62112e5 change only
 documents and records. The ECO stage repairs hold into the macros with
 0.10 ns of hold uncertainty on their clock pins, since the write paths
 came out of routing up to 0.06 ns below its estimate (run 041).
@@ -177,8 +179,11 @@ Open, unchecked or weak, as the run records show them:
 
 ## Releases
 
-Release 1.6 against release 1.5. The 1.6 figures come from run 041; the
-release run is run 042.
+Release 1.6 against release 1.5. The 1.6 figures come from run 041. The
+release run, run 042, cloned commit c2a2a9f with an empty build folder and
+ran `make signoff` (25 min 58 s on 8 cores), which built the same final
+DEF as run 041 and gave SIGNOFF PASS (30 checks), and then `--release`
+(SIGNOFF PASS, 31 checks, 17 min 44 s).
 
 | Figure | 1.5 (runs 039, 040, a90d18d) | 1.6 (run 041) |
 |---|---|---|
@@ -196,7 +201,7 @@ release run is run 042.
 | Power on the workload, typical | 29.02 mW | 28.76 mW |
 | Spares | 714 in 42 clusters, none used | 748 in 44 clusters, 312.7 um |
 | Coverage; mutants | 99.9%, 98.0%; 28 of 30, 20 of 20 | 99.9%, 98.1%; 28 of 30, 20 of 20 |
-| Sign-off | `signoff/fcrx_cut.toml`: SIGNOFF PASS (30), `--release` 31 | `signoff/fcrx.toml`: SIGNOFF PASS (30) |
+| Sign-off | `signoff/fcrx_cut.toml`: SIGNOFF PASS (30), `--release` 31 | `signoff/fcrx.toml`: SIGNOFF PASS (30), `--release` 31 (run 042) |
 
 Release 1.5 against release 1.4. The 1.5 figures come from runs 035 to 039;
 the layout rows come from run 039, on the working tree that became commits
